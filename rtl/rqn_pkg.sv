@@ -10,6 +10,7 @@ package rqn_pkg;
   localparam int MID_BUFFER_DEPTH = 3;
   localparam int INGRESS_DEPTH = 6;
   localparam int ROB_CREDITS_MAX = 4;
+  localparam int MERGE_DEPTH = 2;
   localparam int LINKS = 16;
   localparam int TILES = 8;
   localparam int VAULT_GROUPS = 8;
