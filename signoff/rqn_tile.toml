@@ -1,3 +1,46 @@
 # Warbler-RQN tile
 include = "signoff/rqn_tile.limits.toml"
 design = "designs/rqn_tile.json"
+
+[files]
+synth = "build/rqn_tile/1_synth.v"
+def = "build/rqn_tile/3_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqn_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqn_tile.shift.sdc"]
+
+# Every tile port is registered at the tile edge, and its path inside the
+# tile takes at most 20% of the 943 ps period, 189 ps. The outside therefore
+# keeps 943 - 189 = 754 ps in both directions. The pass-through bus is a port
+# path at each end and keeps the same 189 ps inside.
+[[timing.port]]
+name = ["lnk_*", "xo_*", "mi_*", "mo_*", "rc_*", "pt_*", "cfg_*", "rst_sync_n", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.754]
+output_ns = [0.0, 0.754]
+
+# Shift runs at 10 ns, and half of it is left outside the tile
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# Each port is driven and loaded as at the top boundary
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops and chains come from the layout flow; functional mode holds
+# scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

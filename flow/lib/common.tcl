@@ -1,0 +1,147 @@
+# Flow settings and helpers
+
+set flow_root $::env(FLOW_ROOT)
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Block settings
+source $flow_root/flow/$block/setup.tcl
+
+# Kit views for one corner (SS, TT or FF)
+proc liberty_files {corner} {
+  global platform_dir threshold_flavours hard_blocks build_dir extra_liberty
+  set groups {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+  set files {}
+  foreach flavour $threshold_flavours {
+    foreach {group date} $groups {
+      set name asap7sc7p5t_${group}_${flavour}_${corner}_nldm_${date}.lib
+      set path $platform_dir/lib/NLDM/$name
+      if {![file exists $path]} {
+        set path $path.gz
+      }
+      lappend files $path
+    }
+  }
+  foreach hard $hard_blocks {
+    lappend files [file dirname $build_dir]/$hard/views/${hard}_${corner}.lib
+  }
+  foreach path [dict get $extra_liberty $corner] {
+    lappend files $path
+  }
+  foreach path $files {
+    if {![file exists $path]} {
+      error "missing Liberty file $path"
+    }
+  }
+  return $files
+}
+
+proc lef_files {} {
+  global platform_dir threshold_flavours hard_blocks build_dir extra_lef
+  set files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+  foreach flavour $threshold_flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $flavour]
+    lappend files $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach hard $hard_blocks {
+    lappend files [file dirname $build_dir]/$hard/views/$hard.lef
+  }
+  return [concat $files $extra_lef]
+}
+
+# Cell name suffix of the first flavour, which gives flops, taps and clock buffers
+proc cell_suffix {} {
+  global threshold_flavours
+  return [dict get {RVT R LVT L SLVT SL} [lindex $threshold_flavours 0]]
+}
+
+# Hooks of the tool in use, if it has any for this point
+proc hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    puts "flow: hook $name"
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# Design and constraints of one corner and mode
+proc read_design_libraries {corner} {
+  global dont_use_cells
+  foreach path [liberty_files $corner] {
+    read_liberty $path
+  }
+  set_dont_use $dont_use_cells
+}
+
+proc read_constraints {mode} {
+  global flow_root sdc_files
+  read_sdc $flow_root/[dict get $sdc_files $mode]
+}
+
+# Wire resistance and capacitance of the kit, for estimates
+proc set_wire_values {} {
+  source $::platform_dir/setRC.tcl
+}
+
+proc load_stage {name corner mode} {
+  global build_dir
+  puts "flow: loading $name at $corner in $mode"
+  read_db $build_dir/$name.odb
+  read_design_libraries $corner
+  read_constraints $mode
+  set_wire_values
+}
+
+# Database for the next stage, DEF and netlist for other tools
+proc save_stage {name} {
+  global build_dir
+  puts "flow: saving $name"
+  write_db $build_dir/$name.odb.part
+  write_def $build_dir/$name.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/$name.v
+  file rename -force $build_dir/$name.odb.part $build_dir/$name.odb
+}
+
+# Instances by kind: all, taps and endcaps, flops, clock gates
+proc instance_counts {} {
+  set counts [dict create instances 0 taps 0 flops 0 clock_gates 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    dict incr counts instances
+    if {[string match TAPCELL* $master]} {
+      dict incr counts taps
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
+      dict incr counts flops
+    } elseif {[string match ICG* $master]} {
+      dict incr counts clock_gates
+    }
+  }
+  return $counts
+}
+
+# Timing and area summary of a stage
+proc report_stage {name} {
+  global report_dir
+  set path $report_dir/$name.rpt
+  puts "flow: writing $path"
+  report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $path
+  report_checks -path_delay min -group_path_count 2 -digits 1 >> $path
+  report_checks -path_delay max -group_path_count 40 -format end -digits 1 >> $path
+  report_wns -digits 1 >> $path
+  report_tns -digits 1 >> $path
+  report_worst_slack -min -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+  report_design_area >> $path
+  report_cell_usage >> $path
+  set counts [instance_counts]
+  set file [open $path a]
+  puts $file "instances [dict get $counts instances] taps [dict get $counts taps] flops [dict get $counts flops] clock_gates [dict get $counts clock_gates]"
+  close $file
+  report_wns -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_design_area
+  puts "flow: $counts"
+}

@@ -1,0 +1,22 @@
+# Picture of a layout from its DEF
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+foreach path [lef_files] {
+  read_lef $path
+}
+read_def $::env(DEF)
+foreach path [liberty_files SS] {
+  read_liberty $path
+}
+
+# Registers and pins, without the power grid, the logic cells and the taps.
+# The libraries tell registers from logic.
+set options {}
+set hidden {Layers/M1 Layers/M2 Layers/M5 Layers/M6 Tracks/Pref Tracks/Non\ Pref
+  Instances/StdCells/Combinational Instances/Physical/Welltap Instances/Physical/Endcap}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
+}
+save_image -width 480 {*}$options $::env(IMAGE)
+puts "picture: wrote $::env(IMAGE)"

@@ -1,0 +1,163 @@
+# Scan chain stitching by location
+
+set stitch_block [ord::get_db_block]
+
+# Clock port that reaches a pin through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Net of a flop's QN, made if the flop drives nothing yet
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_link"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Scan flops by clock
+set flops_by_clock {}
+foreach inst [$stitch_block getInsts] {
+  if {![regexp {^SDFHx} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source eq ""} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  dict lappend flops_by_clock $source $inst
+}
+foreach clock [dict keys $flops_by_clock] {
+  if {![dict exists $scan_chains $clock]} {
+    error "scan_stitch: [llength [dict get $flops_by_clock $clock]] scan flops on $clock, which has no chains"
+  }
+}
+
+set row_band [expr {4 * 0.27 * [$stitch_block getDbUnitsPerMicron]}]
+set stale_nets {}
+dict for {clock chains} $scan_chains {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "scan_stitch: no scan flops on $clock"
+  }
+  set flops [dict get $flops_by_clock $clock]
+
+  # Chain ends, ordered across the strips
+  set ends {}
+  foreach chain $chains {
+    lassign $chain in_name out_name
+    set in_term [$stitch_block findBTerm $in_name]
+    set out_term [$stitch_block findBTerm $out_name]
+    if {$in_term eq "NULL" || $out_term eq "NULL"} {
+      error "scan_stitch: no port $in_name or $out_name"
+    }
+    lappend ends [list $in_term $out_term {*}[centre [$in_term getBBox]] {*}[centre [$out_term getBBox]]]
+  }
+
+  # Strips run from the scan inputs towards the outputs
+  lassign [lindex $ends 0] - - in_x in_y out_x out_y
+  set upright [expr {abs($in_y - $out_y) >= abs($in_x - $out_x)}]
+  set across [expr {$upright ? 2 : 3}]
+  set ends [lsort -integer -index $across $ends]
+  set places {}
+  foreach inst $flops {
+    lassign [centre [$inst getBBox]] x y
+    lappend places [list $inst $x $y]
+  }
+  set places [lsort -integer -index [expr {$upright ? 1 : 2}] $places]
+
+  # Equal shares, snaking through bands of four rows
+  set count [llength $chains]
+  set total [llength $places]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lassign [lindex $ends $chain] in_term out_term in_x in_y out_x out_y
+    set share [lrange $places [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set along [expr {$upright ? 2 : 1}]
+    set sideways [expr {$upright ? 1 : 2}]
+    set start [expr {$upright ? $in_y : $in_x}]
+    set finish [expr {$upright ? $out_y : $out_x}]
+    set banded {}
+    foreach place $share {
+      set band [expr {int(abs([lindex $place $along] - $start) / $row_band)}]
+      set key [lindex $place $sideways]
+      if {$band % 2} {
+        set key [expr {-$key}]
+      }
+      lappend banded [list $band $key [lindex $place 0]]
+    }
+    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }]
+
+    # Scan input to the first flop, each flop to the next, the last to the output
+    set in_net [$in_term getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $stitch_block [$in_term getName]]
+      $in_term connect $in_net
+    }
+    set previous $in_net
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst]
+    }
+    set old_net [$out_term getNet]
+    if {$old_net ne "NULL"} {
+      $out_term disconnect
+      lappend stale_nets $old_net
+    }
+    $out_term connect $previous
+    puts "scan_stitch: [$in_term getName] to [$out_term getName] through [llength $order] flops on $clock"
+  }
+}
+
+# Tie cells that drove the scan outputs in the RTL now drive nothing
+foreach net [lsort -unique $stale_nets] {
+  if {[llength [$net getBTerms]]} {
+    continue
+  }
+  set readers 0
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr readers
+    } elseif {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {$readers == 0} {
+    foreach inst $ties {
+      odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+  }
+}
