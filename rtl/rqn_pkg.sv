@@ -7,7 +7,7 @@ package rqn_pkg;
   localparam int PT_W = 256;
 
   // Sizing
-  localparam int MID_BUFFER_DEPTH = 3;
+  localparam int MID_BUFFER_DEPTH = 4;
   localparam int INGRESS_DEPTH = 6;
   localparam int ROB_CREDITS_MAX = 4;
   localparam int MERGE_DEPTH = 2;

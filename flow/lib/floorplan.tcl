@@ -33,9 +33,21 @@ puts [format "flow: cell area with scan flops %.1f um2 in %d instances" $cell_ar
 if {[info exists die_size]} {
   lassign $die_size die_width die_height
 } else {
+  # Take the width step, below or above the ideal, whose outline comes
+  # nearest the target utilization
   set core_width [expr {sqrt($cell_area / ($core_utilization / 100.0) / $aspect_ratio)}]
-  set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-  set die_height [expr {round($aspect_ratio * $die_width / 0.54) * 0.54}]
+  set steps [expr {($core_width + 2 * $core_margin) / 0.432}]
+  set best_error 100.0
+  foreach step [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
+    set width [expr {$step * 0.432}]
+    set height [expr {round($aspect_ratio * $width / 0.54) * 0.54}]
+    set utilization [expr {100.0 * $cell_area / (($width - 2 * $core_margin) * ($height - 2 * $core_margin))}]
+    if {abs($utilization - $core_utilization) < $best_error} {
+      set best_error [expr {abs($utilization - $core_utilization)}]
+      set die_width $width
+      set die_height $height
+    }
+  }
 }
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site asap7sc7p5t
