@@ -1,0 +1,3 @@
+# Routing layers of the small cases
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
