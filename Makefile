@@ -134,3 +134,11 @@ early-tile: $(TILE)/3_1_place_gp.odb
 	signoff run signoff/rqn_tile.toml --early $(TILE)/3_1_place_gp.def
 
 FORCE:
+
+# Protocol models, outside CI
+.PHONY: model model-check
+model:
+	$(MAKE) -C model murphi
+
+model-check:
+	$(MAKE) -C model check
