@@ -930,7 +930,22 @@ def check_top(report, design, library, settings, setup_path, flow_files, before_
 
         edge_rule(report, design, f"pass-through inputs of column {column}", take(rf"pt_{column}_in_"), "north", over_column)
         edge_rule(report, design, f"pass-through outputs of column {column}", take(rf"pt_{column}_out_"), "south", over_column)
-    edge_rule(report, design, "clock, reset, AHB and test ports", take(r"(ahb_|scan_|test_|clk$|hclk$|rst_n$)"), "south")
+    # Tile-chain scan ports stand at the die edge beside their own tile,
+    # because from the south end they miss the scan budget at the core clock
+    problems = []
+    tile_scan = take(r"scan_(in|out)\[([0-9]|[12][0-9]|3[01])\]$")
+    for port in tile_scan:
+        tile = int(re.search(r"\[(\d+)\]", port).group(1)) // TILE_CHAINS
+        box = pin_box(design.pins[port])
+        edge = pin_edge(design, design.pins[port])
+        outer = "west" if tile < 4 else "east"
+        beside_y = box[1] >= boxes[tile][1] and box[3] <= boxes[tile][3]
+        beside_x = box[0] >= boxes[tile][0] and box[2] <= boxes[tile][2]
+        if not ((edge == outer and beside_y) or (edge in ("north", "south") and beside_x)):
+            problems.append(f"{port} on the {edge} edge, not beside u_tile_{tile}")
+    report.item("tile-chain scan ports beside their tile", not problems and len(tile_scan) == 64,
+                f"{len(tile_scan) - len(problems)} of {len(tile_scan)} (64 expected)", problems)
+    edge_rule(report, design, "clock, reset, AHB and top test ports", [port for port in take(r"(ahb_|scan_|test_|clk$|hclk$|rst_n$)") if port not in tile_scan], "south")
     other = [port for port in ports if port not in claimed]
     report.item("ports with an edge rule", not other, f"{len(ports) - len(other)} of {len(ports)}", other)
     check_pin_layers(report, design, library, ports, design.name)

@@ -37,6 +37,7 @@ CASES = [
     ("top SRAM with its pins to the tile", top("top_sram_facing.def"), 1, ["SRAM orientation"]),
     ("top SRAM over a row", top("top_keepout.def"), 1, ["SRAM keep-out"]),
     ("top chains on swapped clocks", top("top_chain_clock.def"), 1, ["top scan chains"]),
+    ("top tile-chain scan port at the south end", top("top_scan_port_south.def"), 1, ["tile-chain scan ports beside their tile"]),
 ]
 
 

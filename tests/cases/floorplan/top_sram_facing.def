@@ -75,326 +75,326 @@ PINS 96 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 30032 42 ) N ;
-    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 30608 42 ) N ;
-    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 31184 42 ) N ;
-    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 31760 42 ) N ;
-    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 32336 42 ) N ;
-    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 32912 42 ) N ;
-    - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 33488 42 ) N ;
-    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 34064 42 ) N ;
-    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 34640 42 ) N ;
-    - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 35216 42 ) N ;
-    - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 35792 42 ) N ;
-    - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 36368 42 ) N ;
-    - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 36944 42 ) N ;
-    - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 37520 42 ) N ;
-    - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 38096 42 ) N ;
-    - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 38672 42 ) N ;
-    - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 39248 42 ) N ;
-    - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 39824 42 ) N ;
-    - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 40400 42 ) N ;
-    - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 40976 42 ) N ;
-    - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 41552 42 ) N ;
-    - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 42128 42 ) N ;
-    - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 42704 42 ) N ;
-    - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 43280 42 ) N ;
-    - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 43856 42 ) N ;
-    - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 44432 42 ) N ;
-    - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 45008 42 ) N ;
-    - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 45584 42 ) N ;
-    - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 46160 42 ) N ;
-    - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 46736 42 ) N ;
-    - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 47312 42 ) N ;
-    - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 47888 42 ) N ;
-    - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 48464 42 ) N ;
     - scan_in[32] + NET scan_in[32] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 49040 42 ) N ;
+        + FIXED ( 30608 42 ) N ;
     - scan_in[33] + NET scan_in[33] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 49616 42 ) N ;
+        + FIXED ( 31184 42 ) N ;
     - scan_in[34] + NET scan_in[34] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 50192 42 ) N ;
+        + FIXED ( 31760 42 ) N ;
     - scan_in[35] + NET scan_in[35] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 50768 42 ) N ;
+        + FIXED ( 32336 42 ) N ;
     - scan_in[36] + NET scan_in[36] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 51344 42 ) N ;
+        + FIXED ( 32912 42 ) N ;
     - scan_in[37] + NET scan_in[37] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 51920 42 ) N ;
+        + FIXED ( 33488 42 ) N ;
     - scan_in[38] + NET scan_in[38] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 52496 42 ) N ;
+        + FIXED ( 34064 42 ) N ;
     - scan_in[39] + NET scan_in[39] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 53072 42 ) N ;
-    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 53648 42 ) N ;
-    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 54224 42 ) N ;
-    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 54800 42 ) N ;
-    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 55376 42 ) N ;
-    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 55952 42 ) N ;
-    - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 56528 42 ) N ;
-    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 57104 42 ) N ;
-    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 57680 42 ) N ;
-    - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 58256 42 ) N ;
-    - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 58832 42 ) N ;
-    - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 59408 42 ) N ;
-    - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 59984 42 ) N ;
-    - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 60560 42 ) N ;
-    - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 61136 42 ) N ;
-    - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 61712 42 ) N ;
-    - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 62288 42 ) N ;
-    - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 62864 42 ) N ;
-    - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 63440 42 ) N ;
-    - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 64016 42 ) N ;
-    - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 64592 42 ) N ;
-    - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 65168 42 ) N ;
-    - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 65744 42 ) N ;
-    - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 66320 42 ) N ;
-    - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 66896 42 ) N ;
-    - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 67472 42 ) N ;
-    - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 68048 42 ) N ;
-    - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 68624 42 ) N ;
-    - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 69200 42 ) N ;
-    - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 69776 42 ) N ;
-    - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 70352 42 ) N ;
-    - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 70928 42 ) N ;
-    - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
-      + PORT
-        + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 71504 42 ) N ;
+        + FIXED ( 34640 42 ) N ;
     - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 72080 42 ) N ;
+        + FIXED ( 35216 42 ) N ;
     - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 72656 42 ) N ;
+        + FIXED ( 35792 42 ) N ;
     - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 73232 42 ) N ;
+        + FIXED ( 36368 42 ) N ;
     - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 73808 42 ) N ;
+        + FIXED ( 36944 42 ) N ;
     - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 74384 42 ) N ;
+        + FIXED ( 37520 42 ) N ;
     - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 74960 42 ) N ;
+        + FIXED ( 38096 42 ) N ;
     - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 75536 42 ) N ;
+        + FIXED ( 38672 42 ) N ;
     - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
-        + FIXED ( 76112 42 ) N ;
+        + FIXED ( 39248 42 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 154000 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 154400 ) N ;
+    - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 155000 ) N ;
+    - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 155400 ) N ;
+    - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 156000 ) N ;
+    - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 156400 ) N ;
+    - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 157000 ) N ;
+    - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 157400 ) N ;
+    - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 104000 ) N ;
+    - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 104400 ) N ;
+    - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 105000 ) N ;
+    - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 105400 ) N ;
+    - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 106000 ) N ;
+    - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 106400 ) N ;
+    - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 107000 ) N ;
+    - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 107400 ) N ;
+    - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 54000 ) N ;
+    - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 54400 ) N ;
+    - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 55000 ) N ;
+    - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 55400 ) N ;
+    - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 56000 ) N ;
+    - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 56400 ) N ;
+    - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 57000 ) N ;
+    - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 57400 ) N ;
+    - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 4000 ) N ;
+    - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 4400 ) N ;
+    - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 5000 ) N ;
+    - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 5400 ) N ;
+    - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 6000 ) N ;
+    - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 6400 ) N ;
+    - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 7000 ) N ;
+    - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 42 7400 ) N ;
+    - scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 154000 ) N ;
+    - scan_out[16] + NET scan_out[16] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 154400 ) N ;
+    - scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 155000 ) N ;
+    - scan_out[17] + NET scan_out[17] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 155400 ) N ;
+    - scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 156000 ) N ;
+    - scan_out[18] + NET scan_out[18] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 156400 ) N ;
+    - scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 157000 ) N ;
+    - scan_out[19] + NET scan_out[19] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 157400 ) N ;
+    - scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 104000 ) N ;
+    - scan_out[20] + NET scan_out[20] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 104400 ) N ;
+    - scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 105000 ) N ;
+    - scan_out[21] + NET scan_out[21] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 105400 ) N ;
+    - scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 106000 ) N ;
+    - scan_out[22] + NET scan_out[22] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 106400 ) N ;
+    - scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 107000 ) N ;
+    - scan_out[23] + NET scan_out[23] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 107400 ) N ;
+    - scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 54000 ) N ;
+    - scan_out[24] + NET scan_out[24] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 54400 ) N ;
+    - scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 55000 ) N ;
+    - scan_out[25] + NET scan_out[25] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 55400 ) N ;
+    - scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 56000 ) N ;
+    - scan_out[26] + NET scan_out[26] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 56400 ) N ;
+    - scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 57000 ) N ;
+    - scan_out[27] + NET scan_out[27] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 57400 ) N ;
+    - scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 4000 ) N ;
+    - scan_out[28] + NET scan_out[28] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 4400 ) N ;
+    - scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 5000 ) N ;
+    - scan_out[29] + NET scan_out[29] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 5400 ) N ;
+    - scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 6000 ) N ;
+    - scan_out[30] + NET scan_out[30] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 6400 ) N ;
+    - scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 7000 ) N ;
+    - scan_out[31] + NET scan_out[31] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -42 -12 ) ( 42 12 )
+        + FIXED ( 103958 7400 ) N ;
     - vg_0_valid + NET vg_0_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
