@@ -1,0 +1,263 @@
+=========================
+Warbler-RQN design review
+=========================
+
+Before design work, the plan of Warbler-RQN was reviewed against its
+requirements by reviewers who had no part in it. They worked concrete cases
+through the plan and reported only faults that they could show. Rows 1 to 12
+are the findings on the first revision of the plan, and rows 13 and 14 are
+two cases from a second review of the revised plan. Row 15 is the change to
+two-entry merge inputs after the cycle model, which was reviewed in the same
+way. Rows 16 and 17 are later changes to the plan, each with the case that
+led to it. The specification contains every fix. A status reads "not run yet"
+until the test or run that covers the row has given a result, and a status
+that cites a result names the run or model that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 24 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The sender used the first-stage credit without a register. The
+       longest link, tile 0 ``xo_7`` to tile 7 ``mi_7``, is about 550 um.
+       With 25% and 45% of the period spent in the two tiles and 28 ps of
+       uncertainty, 255 ps were left for a wire that needs 250 to 430 ps at
+       SS, and nothing for skew between tiles.
+     - high
+     - Every credit is registered where it leaves and where it arrives, so
+       each loop takes 4 cycles. Each tile port path takes at most 20% of
+       the period inside the tile.
+     - Cycle model with 4-cycle loops at depths 2, 3 and 4. Bench tests
+       ``finding1_mid_credit_loop`` and ``workload_throughput``. Placed top
+       timing at SS on the longest first-stage link.
+     - Cycle model run: 6.55, 6.86 and 7.00 requests a cycle at depths 2, 3
+       and 4 with single-entry merge inputs, which led to row 15. Top trial
+       with global-route parasitics and ideal clocks: the longest link meets
+       with 17.8 ps to spare, and tile 3 ``xo_5`` to tile 0 ``mi_5`` misses by
+       27.4 ps. Bench not run yet.
+   * - 2
+     - An AHB reset during a mailbox transfer changed the data inside the
+       core's sampling window. The core could capture a mix of two values,
+       such as a reorder limit of 7 from 3 and 4. A link then sent sequence
+       s+4 into the entry that s still held, and a request was lost.
+     - high
+     - The mailbox sends a holding register that has no reset and is loaded
+       only when a transfer starts. The core clamps the captured limits. An
+       AHB reset lasts at least 8 ``hclk`` cycles, one mailbox round trip
+       with margin.
+     - Bench test ``finding2_ahb_reset_in_mailbox_transfer``:
+       ``ahb_hresetn`` asserted in each cycle of a mailbox transfer, with delivery and order checked and an
+       assertion that the core copy is always legal.
+     - not run yet
+   * - 3
+     - A two-flop synchronizer on the AHB reset let the slave leave reset two
+       ``hclk`` cycles late. Address phases at the first two edges after the
+       reset were lost and answered OKAY.
+     - high
+     - ``ahb_hresetn`` is synchronous to ``hclk``, as AHB-Lite defines it, and
+       is timed with the AHB budget.
+     - Bench test ``finding3_ahb_first_cycle_access``: AHB write and read in
+       the first cycle after ``ahb_hresetn`` rises.
+     - not run yet
+   * - 4
+     - A core reset cleared the pass-through flops. The neighbouring block's
+       bus has no flow control, so a 20-cycle reset lost up to 24 beats on
+       each column.
+     - high
+     - The pass-through flops have no reset and no enable.
+     - Bench test ``finding4_passthrough_across_core_reset``: every
+       pass-through beat leaves 4 cycles after it enters, across a core
+       reset.
+     - not run yet
+   * - 5
+     - About 6,300 wires cross the spine at mid-height, against about 5,500
+       usable vertical tracks in a spine of 120 um, and the AHB block sat at
+       that cut.
+     - medium
+     - The spine is planned at 165 um, links within one column route on M7
+       over the tiles, whose grid ends at M6, and the AHB block moves to the
+       south end of the spine.
+     - First global route of the top: overflow and congestion map in the
+       run records.
+     - Top trial: no overflow after the global route, and 7,286 routes at
+       the cut take 73% of the spine's free vertical tracks. The links within
+       a column were buffered in the spine, not routed over the tiles.
+       Detailed routing not run yet.
+   * - 6
+     - A link receive register ahead of a 4-entry FIFO made the link credit
+       loop 5 cycles long, so a link carried 0.8 flit a cycle and the latency
+       was 8 cycles.
+     - medium
+     - The ingress FIFO is written straight from the pins and has 6 entries.
+     - Bench tests ``finding6_link_full_rate``,
+       ``finding6_one_link_one_group_rate`` and
+       ``finding6_zero_load_latency``, with a sender that registers its
+       credits.
+     - Cycle model run: zero-load latency 7 cycles on every link and vault
+       group, with single-entry and with two-entry merge inputs. Bench not
+       run yet.
+   * - 7
+     - A core reset alone left a sender that was not reset with more credits
+       than entries, and a sender that left reset late missed its credits.
+     - medium
+     - The senders share ``rst_n`` and hold no credits in reset. The ingress
+       returns its credits only after the core's configuration copy has taken
+       its first transfer (see also row 13).
+     - Bench test ``finding7_core_reset_in_traffic``: core reset in
+       mid-traffic with the sender model of the interface document, and an assertion that no
+       ingress FIFO overflows.
+     - not run yet
+   * - 8
+     - Every AHB transfer got ERROR during a core reset, so STATUS could not
+       show the reset and software could not program the design before
+       traffic started.
+     - medium
+     - Only transfers that need the core domain get ERROR. Configuration
+       written during a core reset is in use for the first request after it.
+     - Bench test ``finding8_mask_in_core_reset``: the path mask is
+       programmed during a core reset and the first requests after it are
+       checked.
+     - not run yet
+   * - 9
+     - The bumps alone were estimated at about 1.7% drop at workload power,
+       against the top's share of 1.6%. Each SRAM draws 17 W/mm2, and the
+       spine had no M6 to join the M5 straps over the SRAMs to M7.
+     - medium
+     - The split is 0.6% for the tile and 2.4% for the top at 1.25 times
+       power. The SRAMs get M5, M6 and M7 straps, and no two share one bump
+       cell of a rail.
+     - Sign-off IR at both levels, and the project's IR script at 1.25
+       times power.
+     - not run yet
+   * - 10
+     - The wire budgets between tiles left out skew. A 550 um wire on M5
+       into a tile clocked 70 ps early failed by 32 ps.
+     - medium
+     - The tile clock pins are balanced within 20 ps, and every path between
+       tiles carries 50 ps of skew in its budget.
+     - Flat timing across the hierarchy, and the skew script.
+     - not run yet
+   * - 11
+     - The top's 17,000 instances cannot include repeaters on 12,000 wires
+       and hold buffers at the SRAMs, which may bring it to about 40,000 as
+       placed.
+     - medium
+     - None needed. The ceiling counts synthesized logic without buffers and
+       stands, and the placed estimate is corrected from the trial placement.
+     - Cell counts at trial synthesis and trial placement in the run
+       records.
+     - Top trial: 34,357 cells of its own synthesized, and 131,095 placed
+       besides taps and end caps, 95,624 of them repair buffers and
+       inverters, against about 40,000 expected. Trial synthesis of the top's
+       RTL alone: 45,641 cells. Both are within the size check's 51,000.
+   * - 12
+     - Setting the buffer depth nearest 25,000 instances could add a buffer
+       stage only to approach the estimate.
+     - medium
+     - None needed. The depth is a functional parameter that the
+       requirements accept from 2 to 4, and it is set only among the depths
+       at which the cycle model meets the throughput requirement.
+     - Trial synthesis count and cycle-model throughput at each depth.
+     - Cycle model run with two-entry merge inputs: 7.22, 7.35 and 7.40 at
+       depths 2, 3 and 4, every depth meeting its target. Tile trial
+       placements with the project's flow: 20,644, 21,696 and 23,693
+       instances, so the depth was set to 4.
+   * - 13
+     - A link sender that leaves reset after the core can miss the initial
+       credits that the ingress returns, and its link then stays idle for
+       good.
+     - high
+     - Every sender counts credits from no later than the 32nd ``clk`` edge
+       after ``rst_n`` rises. The ingress returns its first credit only when
+       ``cfg_valid`` is 1 and 32 cycles have passed since its own reset
+       ended, so the first credit is sampled no earlier than the 37th edge
+       and a sender at the limit gets all six.
+     - Bench test ``review13_late_sender_credits``: a sender that starts
+       counting credits at the 32nd edge after ``rst_n`` rises, checking
+       that each link gets six credits and carries traffic.
+     - not run yet
+   * - 14
+     - STATUS bit 1 was defined only as "configuration transfer pending",
+       which does not say whether the last write has reached the core. The
+       mailbox runs all the time, and a transfer loaded before a write can be
+       acknowledged after it, so software that waited for the bit could start
+       traffic while the core still used the old values.
+     - medium
+     - Bit 1 means that a configuration write has not yet reached the core.
+       It is set by any write to HASH_SEED, PATH_MASK or CREDIT_LIMITS, by
+       an AHB reset and while the core is in reset, and cleared only when a
+       transfer whose holding register was loaded after the last such event
+       has been acknowledged by the core out of reset.
+     - Bench test ``review14_status_pending``: STATUS bit 1 read after
+       writes and across both resets, with the requests sent after it reads
+       0 checked against the written path mask.
+     - not run yet
+   * - 15
+     - With single-entry merge inputs and one merge credit, each
+       middle-switch output sent at most one flit every 4 cycles to each
+       vault group, and heads waiting for a busy merge input blocked the
+       middle-switch FIFOs. The cycle model delivered 6.86 requests a cycle
+       at depth 3, and 7.00 at depth 4 with two of five seeds below 7.0,
+       against the 7.0 required.
+     - high
+     - Each merge input is a queue of two entries (``MERGE_DEPTH``), and
+       each middle-switch output counts two merge credits, with the loop
+       still at 4 cycles and the latency at 7. The review of the change
+       settled six points. Payload flops carry no reset. The arrival stamp
+       is the cycle of the merge grant, so the merge entries hold no stamp.
+       The top's own size rises from about 17,000 to about 28,000 cells, and
+       the trials gave 34,357 to 45,641, within the size check's 51,000 but
+       above the plan. The top keeps eight chains of its own, which become
+       longer. Peak activity rises about 7%. No deadlock or entry fault
+       arises, because the ingress reorder credits bound the flits of a link
+       in flight to its four entries, however many wait in the merge.
+     - Cycle model at depths 2, 3 and 4 with two-entry merge inputs. Bench
+       tests ``workload_throughput`` and ``review15_two_entry_merge`` (both
+       entries of one merge input filled, with the merge credits counted).
+       Trial synthesis counts of the top.
+     - Cycle model run: 7.22, 7.35 and 7.40 requests a cycle at depths 2, 3
+       and 4, every seed above 7.0. Trial syntheses: 34,357 and 45,641
+       cells. The protocol model has not been run with two entries. Bench
+       not run yet.
+   * - 16
+     - The scan ports of the tile chains sat at the south end of the spine.
+       Their functional budget is half the core period, and the wire of
+       about 500 um to the northern tiles missed it by about 200 ps (top
+       trial placement, WNS -207.1 ps).
+     - medium
+     - The ports of the 32 tile chains sit at the die edge beside their own
+       tile. The top's own chains, ``scan_en`` and ``test_mode`` stay at the
+       south end.
+     - Floorplan check (``scripts/check_floorplan.py``), whose item "tile-chain
+       scan ports beside their tile" fails on a case with one such port at
+       the south end. Placed top timing in mode ``func``.
+     - Floorplan check run on the top's latest global placement in the
+       build folder: 64 of 64 ports beside their tile. Its case with a port
+       at the south end fails as it should. Top trial placement with
+       the ports moved: WNS -72.5 ps, and 0.0 ps once ``scan_en`` was also
+       left out of timing during repair, in a copy of the placement step
+       outside the repository.
+   * - 17
+     - A release that picks by round robin over the links, with the arriving
+       in-sequence flit as its link's candidate, puts the merge round robin,
+       the in-sequence check and ``vg_<v>_ready`` in front of the SRAM read
+       address and enable, and makes the write of a merged flit wait for the
+       release decision.
+     - medium
+     - A ready stored flit is released first, and the bypass goes only when
+       no stored flit is ready. The read address and enable come from
+       registered state alone. Every merged flit is also written to its
+       entry, and the valid bit of a bypassed flit is cleared a cycle later.
+       A bypass waits while read data arrive behind a full output register.
+       The release Murphi model checked the earlier rule, not this one.
+     - Bench tests ``backpressure_random_stalls``, ``reorder_every_group`` and
+       ``review17_release_priority`` (a bypass candidate that arrives while
+       read data land behind a full output register whose flit leaves), and
+       the testbench cases of the Murphi counterexamples.
+     - not run yet

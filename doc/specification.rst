@@ -1,0 +1,1624 @@
+=========================
+Warbler-RQN specification
+=========================
+
+Warbler-RQN is the request network of a stacked-DRAM base die. It carries
+every request of one stack from sixteen link ports to eight vault-group
+outputs through a two-stage Clos network. The first stage and the middle
+stage are built from one hardened tile, ``rqn_tile``, which is placed eight
+times. The top level, ``warbler_rqn``, contains the spine between the two
+columns of tiles: the wiring between the tiles, eight vault groups that merge
+their inputs and put each link's requests back in order, sixteen SRAMs and
+the AHB-Lite register slave. The design is built in the ASAP7 PDK for a core
+clock of 1.06 GHz (943 ps).
+
+This document gives the design, its budgets and the reasons for them. What you
+see at each port and register is given in the Warbler-RQN interface document,
+which the testbench checks.
+
+Names
+=====
+
+The names below are used by the sign-off limits and the constraints, and are
+kept throughout the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level
+     - ``warbler_rqn``
+   * - Tile
+     - ``rqn_tile``, instances ``u_tile_0`` to ``u_tile_7``
+   * - Core clock
+     - ``clk``, 943 ps in mode ``func`` and 10 ns in mode ``shift``
+   * - AHB-Lite clock
+     - ``hclk``, 2.5 ns in mode ``func`` and 10 ns in mode ``shift``,
+       asynchronous to ``clk``
+   * - Core reset
+     - ``rst_n``, active low, asynchronous, synchronized in the top
+   * - AHB reset
+     - ``ahb_hresetn``, active low, synchronous to ``hclk``
+   * - Modes
+     - ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+       (``scan_en`` = 1, ``test_mode`` = 1)
+   * - Top port prefixes
+     - ``lnk_`` link ports, ``vg_`` vault-group outputs, ``pt_``
+       pass-through bus, ``ahb_`` AHB-Lite, ``scan_`` and ``test_``
+   * - Tile port prefixes
+     - ``lnk_``, ``xo_`` first-stage outputs, ``mi_`` middle-switch inputs,
+       ``mo_`` middle-switch outputs, ``rc_`` reorder credits, ``pt_``,
+       ``cfg_``, ``scan_``, ``test_``
+
+The constants below are held in the package ``rqn_pkg``. The tile is
+instantiated with no parameter override, so its buffer depth is the
+package's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``FLIT_W``
+     - 96
+     - Request flit width
+   * - ``PT_W``
+     - 256
+     - Pass-through data width
+   * - ``MID_BUFFER_DEPTH``
+     - 4
+     - Entries in each middle-switch input FIFO (2 to 4 accepted, see Size)
+   * - ``MERGE_DEPTH``
+     - 2
+     - Entries in each merge input queue, and merge credits at each
+       middle-switch output
+   * - ``INGRESS_DEPTH``
+     - 6
+     - Entries in each ingress FIFO
+   * - ``ROB_CREDITS_MAX``
+     - 4
+     - Reorder slots for each source link at each vault group
+   * - ``CREDIT_WAIT_CYCLES``
+     - 32
+     - Cycles that an ingress waits after reset before its first credit
+   * - ``DESIGN_ID``
+     - 0x52514E
+     - Design identifier ("RQN")
+   * - ``REVISION``
+     - 1
+     - Design revision
+   * - ``SCAN_CHAINS_TILE``
+     - 4
+     - Scan chains in each tile
+   * - ``SCAN_CHAINS_TOP``
+     - 40
+     - Scan ports of the top
+
+Flit
+====
+
+Every request is one 96-bit flit. The link sender leaves the source-link and
+sequence fields zero, and the ingress overwrites them. Every other bit reaches
+the vault-group output unchanged. The vault group of a request is
+``addr[8:6]`` (flit bits 32:30), so 64-byte lines are interleaved over the
+eight outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 15
+
+   * - Bits
+     - Field
+     - Width
+   * - 95:64
+     - Partial-write data
+     - 32
+   * - 63:60
+     - Byte enables
+     - 4
+   * - 59:24
+     - Address ``addr[35:0]``
+     - 36
+   * - 23:20
+     - Command
+     - 4
+   * - 19:16
+     - Source link (0 to 15), stamped at ingress
+     - 4
+   * - 15:10
+     - Sequence number for the source link and vault group, stamped at
+       ingress
+     - 6
+   * - 9:0
+     - Sender tag
+     - 10
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Unit
+     - Level
+     - Count
+     - Function
+   * - ``rqn_ingress``
+     - tile
+     - 2
+     - Ingress FIFO of 6 entries written straight from the link pins, link
+       credit return, field stamping, sequence and reorder-credit counters
+   * - ``rqn_hash``
+     - tile
+     - 2
+     - Seeded hash of ``addr[35:9]`` to a middle switch, steered by the path
+       mask
+   * - ``rqn_stage1``
+     - tile
+     - 1
+     - First-stage 2x8 crossbar, round robin between the two links at each
+       output, middle-switch credit counters, output registers
+   * - ``rqn_mid_switch``
+     - tile
+     - 1
+     - Eight credited input FIFOs of ``MID_BUFFER_DEPTH`` entries, separable
+       input-first round-robin allocator, 8x8 crossbar, output registers,
+       a merge credit counter (0 to 2) at each output
+   * - ``rqn_passthru``
+     - tile
+     - 1
+     - 257 pipeline flops of the response bus, with no reset and no enable
+   * - ``rqn_vault_group``
+     - top
+     - 8
+     - One vault group: merge, 64-entry reorder buffer, release logic and
+       output stage
+   * - ``rqn_merge``, ``rqn_merge_input``
+     - top
+     - 8, 64
+     - Eight credited input queues of two entries and the round robin that
+       takes one flit a cycle
+   * - ``rqn_release``
+     - top
+     - 8
+     - Expected sequence numbers, valid bits of the 64 entries, release
+       choice, SRAM read and reorder credits
+   * - ``rqn_output_stage``
+     - top
+     - 8
+     - Release register, which is also the skid buffer, and the output
+       register at the ``vg_`` port
+   * - ``rqn_sram_64x64``
+     - top
+     - 16
+     - Wrapper of the ``fakeregfile_64x64`` macro
+   * - ``rqn_ahb_regs``
+     - top
+     - 1
+     - AHB-Lite slave and register file in the ``hclk`` domain
+   * - ``rqn_cfg_sync``
+     - top
+     - 1
+     - Configuration mailbox into the core domain and counter-read handshake
+       back
+   * - ``rqn_counters``
+     - top
+     - 1
+     - Link, vault-group and reorder-buffer peak counters
+   * - ``rqn_reset_sync``
+     - top
+     - 1
+     - Synchronizer of ``rst_n`` and the reset pipeline
+   * - ``rqn_clock_gate``, ``rqn_sync_2ff``
+     - both
+     - many
+     - Wrappers of the ICG cell and of two-flop synchronizers
+   * - ``rqn_fifo``, ``rqn_path_table``
+     - tile
+     - many
+     - FIFO that keeps its head in flops, and the registered steering table
+       of the path mask
+   * - ``rqn_rr_arbiter``
+     - both
+     - many
+     - Round-robin arbiter whose pointer moves past the granted requester
+
+The middle switch, whose allocator and crossbar set the critical path of the
+tile, is the hardest unit.
+
+Data path
+=========
+
+Tile t holds links 2t and 2t+1 and middle switch t. First-stage output r
+(1 to 7) of tile t feeds input r of middle switch (t + r) mod 8, so port
+``xo_<r>`` of tile t is wired to port ``mi_<r>`` of tile (t + r) mod 8, and
+``mi_<r>_credit`` of that tile returns to ``xo_<r>_credit`` of tile t. Output
+0 feeds the tile's own middle switch at its input 0. That internal path has
+the same registers and credit loop as the others, so every path has the same
+latency. Output v of each middle switch feeds vault group v, where port
+``mo_<v>`` of tile t is merge input t. Vault group v returns one reorder
+credit bit for each source link, and bits 2t+1 and 2t of it go to port
+``rc_<v>`` of tile t. In all, 56 first-stage links and 64 middle-to-merge
+links cross the top, each with 96 data bits, a valid and a credit.
+
+Pipeline and latency
+--------------------
+
+A request passes seven registers. The table gives the clock edge that loads
+each one, counted from the cycle in which the flit is on the link pins
+(cycle 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Edge
+     - Register
+     - Logic before it
+   * - 1
+     - Ingress FIFO entry (source tile)
+     - Link port wire, written with no receive register
+   * - 2
+     - ``xo`` output register (source tile, spine edge)
+     - Reorder-credit check, hash, stamping, first-stage arbitration and
+       2:1 mux
+   * - 3
+     - Middle-switch input FIFO entry (middle tile, spine edge)
+     - Top-level wire of up to 550 um
+   * - 4
+     - ``mo`` output register (middle tile, spine edge)
+     - Allocation and 8:1 crossbar
+   * - 5
+     - Merge input queue entry (spine)
+     - Top-level wire of up to 480 um
+   * - 6
+     - Release register (spine)
+     - Merge round robin, in-sequence check and release choice
+   * - 7
+     - Output register at the ``vg_`` port
+     - Release register
+
+Without contention, a flit that is on the link pins in cycle 0 is on the
+``vg_`` outputs in cycle 7. The requirement allows 9 cycles, which leaves 2
+cycles of margin. A flit that is next in sequence at its vault group, in a
+cycle in which no stored flit is ready, bypasses the SRAM, so the zero-load
+path never waits for a read. A flit that is released from the buffer takes
+one cycle more than the bypass: the release samples its read address at the
+edge after the write and its read data load the output register at the edge
+after that.
+
+Flow control
+============
+
+Every link between stages is credited. A receiver returns one credit pulse
+for each entry that it frees, from a flop that is loaded at the edge at which
+the entry is freed. The sender registers the pulse where it arrives and can
+spend the credit in that same cycle. Counting from the edge that loads a flit
+into the sender's output register, the credit for its entry can load the next
+flit four edges later at the earliest. Every loop between stages therefore
+has a round trip of 4 cycles, and a link with c credits carries at most c/4
+flits a cycle, and never more than one.
+
+A sender checks a credit by comparing its outstanding count, less any credit
+that arrives in that cycle, with its limit. An ingress head requests its
+first-stage output only when it holds both a reorder credit for its vault
+group and a middle-switch credit at that output, so a head that waits for a
+credit never takes a grant from the other link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 22 34
+
+   * - Loop
+     - Storage at the receiver
+     - Round trip
+     - Rate of one link
+   * - Link sender to ingress
+     - Ingress FIFO, 6 entries
+     - 4 cycles with the reference sender of the interface document
+     - 1 flit a cycle, kept for a round trip of up to 6 cycles
+   * - First stage to middle switch
+     - Input FIFO, ``MID_BUFFER_DEPTH`` entries
+     - 4 cycles
+     - 1/2, 3/4 or 1 at depth 2, 3 or 4
+   * - Middle switch to merge
+     - Merge input queue, ``MERGE_DEPTH`` (2) entries
+     - 4 cycles
+     - 1/2
+   * - Reorder credits, ingress to release and back
+     - 4 reorder entries for each source link and vault group
+     - 6 cycles without contention: 4 from the departure to the release, and
+       2 through the release credit register and the ``rc_`` register
+     - Up to 4 requests of one link to one vault group in each round trip
+
+At 7 requests a cycle spread evenly, each of the 64 first-stage links and
+each of the 64 middle-to-merge links carries 7/64 of a flit a cycle, and each
+link and vault-group pair carries 7/128. The eight merge inputs of a vault
+group can supply 4 flits a cycle to an output that takes one. The margins
+are for bursts, and whether they suffice under full load is measured by the
+cycle model (see Throughput). A merge input of a single entry, as first
+planned, held each middle-switch output to one flit every 4 cycles, and the
+cycle model found that loop to be the one that limits throughput.
+
+Each middle-switch output counts its merge credits from 2 down to 0 and
+requests the allocator only while it holds one, counting a credit that
+arrives in that cycle. A merge input queue writes a flit straight from the
+port wire, which drives only the data and clock-gate enable of the entry and
+one arrival flop, and returns one credit pulse from a flop for each flit that
+the merge takes.
+
+Credit limits
+-------------
+
+Two limits from the register file bound the credits in use. The middle-switch
+credit limit is clamped to 1 to ``MID_BUFFER_DEPTH`` and the reorder credit
+limit to 1 to 4, where a value of 0 counts as 1. A stage-1 output may send
+while its outstanding count is below the middle-switch limit, and an ingress
+head may leave while its link has fewer requests outstanding at its vault
+group than the reorder limit. A limit can change at any time. Raising it
+above the outstanding count lets sends resume, and lowering it only stops new
+sends until the count has fallen below it.
+
+The clamp of the reorder limit is needed for correctness, not only for
+legality. A limit above the 4 entries of a link would let a link claim an
+entry that still holds its own earlier flit, and the protocol model found
+exactly that failure (see Protocol models).
+
+Ordering and the reorder buffer
+===============================
+
+Order is restored for each source link and vault group. The ingress keeps a
+6-bit sequence counter and an outstanding-request counter for each of the
+eight vault groups of its link. A head that leaves the ingress gets its link
+number in bits 19:16 and the sequence counter of its vault group in bits
+15:10, and both counters of that vault group count up. A reorder credit on
+``rc_<v>`` counts the outstanding counter down, and a departure and a credit
+in one cycle leave it unchanged.
+
+Because a link has at most 4 requests outstanding at a vault group, and
+their sequence numbers are consecutive, the two low sequence bits tell them
+apart. The reorder buffer is therefore direct-mapped. The flit with source
+link L and sequence s is stored at entry 4L + s[1:0], and no entry is ever
+claimed twice. Every flit that reaches a merge has its entry, so the merge
+never waits on the buffer and the network cannot deadlock on it.
+
+The release logic of a vault group keeps, for each of the 16 links, the two
+low bits of the sequence number that it expects next, and a valid bit for
+each of the 64 entries. Two bits are enough, because the flit that a link
+expects is always one of its at most four outstanding requests. Every flit
+that the merge takes is written to its entry, and its valid bit is set, at
+the end of the cycle of its merge grant. Each cycle the release makes one
+choice:
+
+* A link is ready when its entry 4L + expected[L] is valid. If any link is
+  ready, one of them is picked by round robin over the 16 links, its entry
+  is read, and the flit is released if the output path allows it. The
+  pointer moves past the picked link only when its flit is released.
+* Only when no link is ready, the flit that the merge takes in that cycle
+  is released straight away if it is the one that its link expects (the
+  bypass) and the output path allows it.
+
+A flit that is released counts its link's expected number up and sends one
+reorder credit, through a register, back to its source tile. A merged flit
+that is not bypassed stays in its entry and is ready from the next cycle. A
+link never has a bypass flit and a ready entry at once, because the flit
+that it expects is either arriving or stored. The valid bit of a bypassed flit is cleared one cycle after the
+bypass, which keeps the bypass decision off the valid table. Its link has
+moved past that entry by then, and the entry is not claimed again until four
+more flits of the link have left.
+
+The read address and read enable come from registered state alone (the
+valid bits, the expected numbers and the round-robin pointer), so the SRAM
+read does not wait for the merge or for ``vg_<v>_ready``. The SRAM is
+therefore read in every cycle in which some link is ready, also while the
+output path holds the release back. Such a read is discarded. The valid bit
+of an entry is cleared at the edge that samples the read address of its
+release. The release reads the valid bits from before the write of that
+cycle, so an entry is never read in the cycle in which it is written.
+
+Release and output path
+-----------------------
+
+The merge takes a flit in every cycle in which one of its inputs holds one,
+also while the output path is full, and every merged flit is written to its
+entry. The merge credits therefore never wait for ``vg_<v>_ready``, and when
+an output stalls it is the reorder credits that hold the links back.
+
+The output path of a vault group holds at most two flits. The output
+register drives ``vg_<v>_valid`` and ``vg_<v>_flit``. The release register
+takes a bypass flit, and also serves as the skid buffer for SRAM read data
+that arrive while the output register is stalled. In the rule below O is 1
+while the output register is full, B while the release register is full,
+D in the cycle in which SRAM read data arrive (after a stored release in the
+previous cycle), and T in a cycle in which ``vg_<v>_valid`` and
+``vg_<v>_ready`` are both 1. The RTL never has B and D at 1 together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Release
+     - Allowed in a cycle in which
+   * - Stored flit
+     - O + B + D - T <= 1. A stored flit is held back only when ready is 0
+       while the output register is full and either the release register
+       is full or read data arrive
+   * - Bypass
+     - O + B + D <= 1, or T = 1 and D = 0. A bypass waits while read data
+       arrive behind a full output register, even if that register is being
+       emptied, so that the data select of the release register never depends
+       on ``vg_<v>_ready``. The flit is then released from its entry in a
+       later cycle
+
+Read data go into the output register if it is empty or its flit is
+leaving, and into the release register otherwise. The output register loads
+from the release register when that one is full, else from the read data.
+A stall never cancels or repeats a read, and the flit that waits in the
+release register always leaves before newer data, so the order is kept.
+With ready held at 1 a flit can be released in every cycle. A bypass that
+waits for read data costs one cycle at the output, because its flit is read
+from the buffer instead.
+
+``vg_<v>_ready`` enters the release decision without a register. It drives
+the expected numbers, the valid bits, the round-robin pointer, the release
+credits and the clock-gate enables of the release and output registers, but
+not the SRAM read address or enable.
+
+The release Murphi model checked the rule R + O + S - T <= 1, where R is a
+release register that holds a bypass flit or an SRAM read in flight and S is
+a separate skid buffer of one entry, with the release chosen by round robin
+over the links and the bypass flit counted as its link's candidate, and with
+a bypassed flit never written to the buffer. For stored flits the RTL's rule
+counts the same places, with the release register as the skid buffer. The
+RTL differs from the model in four ways: the stored flit goes first, every
+merged flit is written and a bypassed one is cleared a cycle late, the read
+is started before the release is decided, and the bypass has the stricter
+rule above. The model has therefore not checked the release logic as built
+(see Weaknesses and open items).
+
+The valid bit of an entry can be set again only after its reorder credit has
+gone round through the release credit register, the ``rc_`` register, a new
+send and the network, so a read and a write of one entry never meet.
+
+Requests of one link to one vault group leave in sequence. Any other order
+between requests is free, between requests to one address included.
+
+Hash and path mask
+==================
+
+Each ingress picks the middle switch of its head from the address bits above
+the vault-group bits, the hash seed and the path mask:
+
+.. code-block:: text
+
+   k[31:0] = {5'b0, addr[35:9]} ^ hash_seed
+   h[2:0]  = k[2:0] ^ k[5:3] ^ k[8:6] ^ k[11:9] ^ k[14:12] ^ k[17:15]
+           ^ k[20:18] ^ k[23:21] ^ k[26:24] ^ k[29:27] ^ {1'b0, k[31:30]}
+   mask    = (path_mask == 0) ? 8'hFF : path_mask
+   m       = first switch in h, h+1, ..., h+7 (mod 8) whose mask bit is 1
+
+Here m is the global number of the middle switch. Tile t sends the request on
+its first-stage output r = (m - t) mod 8, where r = 0 is its own switch. A
+path mask of zero enables every switch. The seed and the mask can change at
+any time, because the reorder buffer restores the order of requests that take
+different switches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 14 8 8 34
+
+   * - Address
+     - Seed
+     - Mask
+     - h
+     - m
+     - Output r
+   * - 0x0_0000_0200
+     - 0x00000000
+     - 0x00
+     - 1
+     - 1
+     - 1 from tile 0
+   * - 0x0_0000_0200
+     - 0x00000000
+     - 0x01
+     - 1
+     - 0
+     - 0 from tile 0
+   * - 0x0_0000_0000
+     - 0xFFFFFFFF
+     - 0x00
+     - 3
+     - 3
+     - 6 from tile 5
+   * - 0x1_2345_6789
+     - 0x0000ABCD
+     - 0x00
+     - 2
+     - 2
+     - 0 from tile 2
+   * - 0x1_2345_6789
+     - 0x0000ABCD
+     - 0xF0
+     - 2
+     - 4
+     - 2 from tile 2
+
+Link protocol
+=============
+
+A link sender may drive a flit only while it holds a credit, sends at most
+one flit a cycle and spends one credit on each. The ingress returns one
+credit pulse on ``lnk_<i>_credit`` for each FIFO entry that it frees. The
+FIFO is written straight from the pins with no receive register, so the
+round trip is 4 cycles with a sender that launches in the cycle after it
+registers a credit. Four credits keep such a sender at one flit a cycle, and
+the other two cover up to two cycles in which the head waits, or a sender
+with two more cycles in its credit path.
+
+Credit return after a core reset
+--------------------------------
+
+The senders share ``rst_n`` with the core and hold no credits while they are
+in reset. The ingress ignores ``lnk_<i>_valid`` while it is in reset, and then
+gives each sender its six initial credits, one a cycle. If the ingress
+returned them while a sender was still leaving reset, the sender would never
+see them and its link would stay idle for good. The specification therefore
+fixes both ends.
+
+* Every sender must count credit pulses from no later than the 32nd rising
+  ``clk`` edge after ``rst_n`` rises.
+* The ingress returns its first credit only when both of these hold: the
+  core's copy of the configuration has taken a transfer since the reset
+  (``cfg_valid`` is 1), and 32 cycles (``CREDIT_WAIT_CYCLES``) have passed
+  since its own local reset ended.
+
+The ingress registers leave reset at edge 5, counted from the first edge at
+which the synchronizer samples ``rst_n`` high (see Core reset). The wait
+counter reaches 32 at edge 36, the credit flop rises at edge 37 at the
+earliest, and the sender first samples the pulse at edge 38. Edge 1 is never
+earlier than the first edge after ``rst_n`` rises, so a sender at the limit
+of the rule gets all six credits with six edges of margin. The tile
+registers ``cfg_valid`` once before the ingress uses it, which can only delay
+the first credit. The 32-cycle wait also covers one more mailbox round trip after the first
+transfer, so configuration written while the core was in reset is in use
+before the first request enters (see Configuration mailbox).
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - Everything but the AHB slave
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - AHB-Lite slave, register file, AHB side of the mailbox and of the
+       counter-read handshake
+
+The two clocks are asynchronous. The only crossings are the configuration
+mailbox, the counter-read handshake, the ``rst_n`` synchronizer and the
+core-reset state that the AHB side reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift at 100 MHz on both clocks
+
+Every control register (valid bits, pointers, counters, credit counters and
+sequence state) has a synchronous reset, because the ASAP7 scan flops have no
+asynchronous one. Payload registers have no reset: the data of FIFO entries,
+merge entries, the release, output and ``mo`` registers, the tile's copy of
+the configuration and the mailbox holding register. Each is written before
+its valid bit or counter lets it be read. The pass-through flops have no
+reset and no enable, so the neighbouring block's bus keeps its one cycle per
+tile through a core reset of this block.
+
+Core reset
+----------
+
+``rst_n`` passes a two-flop synchronizer and one pipeline flop in
+``rqn_reset_sync``. Every tile receives the result on ``rst_sync_n``, and
+every vault group, the counters and the core side of the mailbox receive the
+same signal. Each unit registers it once more in a local flop that drives all
+of its synchronous resets. Counting edge 1 as the first ``clk`` edge at which
+the synchronizer samples ``rst_n`` high, the second synchronizer flop rises
+at edge 2, the pipeline flop at edge 3 and the local flops at edge 4, and
+every core register leaves reset at edge 5. Metastability can move edge 1 one
+cycle later, but all registers still leave reset at one edge. The fall of
+``rst_n`` passes the same flops, so the core keeps running until the fifth
+edge after the synchronizer first samples ``rst_n`` low, and it is reset
+from that edge on. In ``test_mode`` the synchronizer is bypassed, so that
+scan capture controls the reset.
+
+The flop that marks a new arrival in each merge input queue has no reset, so
+that no gate sits between the port wire and the flop. It is cleared in the
+second cycle of the reset, because every tile holds its ``mo_`` valids low
+from the first. A core reset therefore needs at least two cycles of local
+reset, which the minimum length below gives many times over.
+
+A core reset clears every core register. Requests in flight are lost, which
+is safe because the link senders are reset with the core. While the core is
+in reset, ``vg_<v>_valid`` and every link credit stay low, and link valids are
+ignored. The counters and ``cfg_valid`` are cleared. The AHB side keeps
+running and keeps the register values. STATUS bit 0 shows the reset, STATUS
+bit 1 is set, and a transfer that needs the core domain gets an ERROR
+response. After the reset, the mailbox gives the core the current register
+values, and the ingresses return their credits as described under Link
+protocol.
+
+AHB reset
+---------
+
+``ahb_hresetn`` is synchronous to ``hclk`` as AHB-Lite defines it. It is
+sampled like any AHB input, with no synchronizer, and timed with the AHB
+budget, so the slave accepts an address phase at the first ``hclk`` edge at
+which it samples ``ahb_hresetn`` high. It resets the slave, the register file
+and the AHB side of the mailbox and of the counter-read handshake. It does not
+reset the mailbox holding register, which is loaded only when a transfer
+starts, so the data stay stable while the core samples them even across an
+AHB reset.
+
+An AHB reset alone leaves traffic running with the core's current
+configuration. When it ends, the mailbox carries the reset values of the
+registers to the core (seed 0, every switch enabled, both limits at their
+maximum), and STATUS bit 1 stays set until they have arrived. The counters
+keep counting. A core-domain transfer that was in progress when the AHB reset
+began may or may not have taken effect at the core, but the AHB side never
+repeats or starts a core-domain access of its own after the reset.
+
+Minimum reset lengths
+---------------------
+
+Each reset must last long enough for every synchronizer, pipeline and
+handshake that it clears.
+
+``rst_n`` must be low for at least 16 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Length
+   * - The synchronizer samples ``rst_n`` low at two edges, since the first
+       can be metastable
+     - 2 ``clk``
+   * - The pipeline flop and the local flops pass the reset on. They delay
+       both of its edges alike, so the width is kept
+     - 2 ``clk``
+   * - The AHB side registers the core-reset state through its two-flop
+       synchronizer and one more flop, 3 x 2.5 ns = 7.5 ns
+     - 8 ``clk`` (7.95)
+   * - Doubled, so that the AHB side can also act on the reset before the
+       core leaves it: end a core-domain transfer in ERROR, set STATUS bit 1,
+       and bring its side of each handshake into line with the core's reset
+       state
+     - 16 ``clk`` (15.1 ns, about 6 ``hclk``)
+
+The 16 cycles cover the 4 edges of the synchronizer and the reset pipeline as
+well as the 8 cycles that the AHB side needs.
+
+``ahb_hresetn`` must be low for at least 8 ``hclk`` cycles, which is one
+mailbox round trip with margin. A transfer that was started before the reset
+must land at the core, and its acknowledge must reach the AHB side, before
+the slave leaves reset and loads the holding register again. Otherwise the
+new load could fall in the window in which the core samples the old one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Length
+   * - The request toggle reaches the core: up to one ``clk`` period of
+       phase, two synchronizer edges and the capture edge, 4 x 943 ps
+     - 3.8 ns
+   * - The acknowledge toggle reaches the AHB side: up to one ``hclk``
+       period of phase and two synchronizer edges, 3 x 2.5 ns
+     - 7.5 ns
+   * - Mailbox round trip
+     - 11.3 ns, 4.5 ``hclk``, rounded up to 5 ``hclk``
+   * - Minimum, with 3 cycles of margin
+     - 8 ``hclk`` (20 ns)
+
+The counter-read handshake sets no longer minimum. It is four-phase, so a
+reset of either side only lowers a level, and a new request waits until the
+acknowledge of the last one has fallen.
+
+Both resets may be asserted together or alone, in any order and for any
+length at or above these minimums.
+
+Registers
+=========
+
+The AHB-Lite slave decodes 12 address bits and takes only word transfers at
+word-aligned addresses. Registers marked "core" live in the core domain and
+are reached through the counter-read handshake. Bit fields, responses and the
+behaviour of each transfer are given in the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 16 26 24
+
+   * - Offset
+     - Register
+     - Access
+     - Reset value
+     - Cleared by
+   * - 0x000
+     - ID
+     - read
+     - 0x52514E14 at depth 4
+     - constant
+   * - 0x004
+     - HASH_SEED
+     - read and write
+     - 0x00000000
+     - AHB reset
+   * - 0x008
+     - PATH_MASK
+     - read and write
+     - 0x00000000
+     - AHB reset
+   * - 0x00C
+     - CREDIT_LIMITS
+     - read and write
+     - 0x00000404 at depth 4
+     - AHB reset
+   * - 0x010
+     - STATUS
+     - read
+     - 0x00000002 with the core out of reset
+     - not applicable
+   * - 0x040 + 4i
+     - LINK_COUNT i (0 to 15)
+     - read (core)
+     - 0
+     - core reset
+   * - 0x080 + 4v
+     - VG_COUNT v (0 to 7)
+     - read (core)
+     - 0
+     - core reset
+   * - 0x0A0 + 4v
+     - ROB_PEAK v (0 to 7)
+     - read, write to clear (core)
+     - 0
+     - core reset
+
+STATUS bit 0 is the core-reset state as the AHB side sees it through its
+synchronizer. STATUS bit 1, configuration pending, means that a
+configuration write has not yet reached the core. It is set by any write to
+HASH_SEED, PATH_MASK or CREDIT_LIMITS, by an AHB reset, and during every
+cycle in which the core is in reset. It is cleared only when a mailbox
+transfer whose holding register was loaded after the last such event has
+been acknowledged by the core out of reset. When you read 0 in bit 1, the
+core is using the values that you last wrote.
+
+Configuration mailbox
+---------------------
+
+The mailbox carries a 46-bit holding register (hash seed, path mask and the
+two 3-bit limits) from the AHB side to the core by a two-phase toggle
+handshake. Whenever the AHB side sees its last request acknowledged, it loads
+the holding register from the registers and toggles its request. The core
+sees the toggle through a two-flop synchronizer, captures the holding
+register into its configuration copy, sets ``cfg_valid`` and toggles its
+acknowledge, which returns through a two-flop synchronizer on ``hclk``. The
+core copy therefore follows every write without any request from you, one
+transfer about every 14 ns (the 11.3 ns round trip and one ``hclk`` cycle to
+start the next).
+
+The holding register has no reset and changes only when a transfer starts,
+so it is stable while the core samples it. The core clamps the two limits as
+it captures them, so its copy is always legal, and the tiles apply the same
+clamp to what they receive. The core copy reaches the tiles on the ``cfg_``
+ports, and each tile registers it once. The hash uses the seed from that
+register. The path steering table and the clamped limits are registered once
+more, so they follow one edge later. Every tile therefore takes a new seed at
+one edge, and a new path mask and new limits together one edge after it.
+A request that leaves an ingress in that one cycle uses the new seed with the
+old mask, which changes only its path.
+
+An AHB reset sets the request toggle back to 0. When the core's acknowledge
+is 1 at that point, the core sees a new request and captures the holding
+register once more before the reset values are sent. That register still
+holds the values of the last transfer, so the core copy does not change.
+
+A write reaches the core with the first transfer that starts after it, which
+starts at most one round trip after the write. Configuration that you write
+while the core is in reset may miss the first transfer after the reset, but
+it is carried by the next one, which lands about 15 ``clk`` cycles later and
+so before the ingresses return their first credits. You can start traffic
+once STATUS bit 1 reads 0.
+
+Counter reads
+-------------
+
+A transfer to a core register stretches its AHB data phase with wait states
+while a four-phase handshake, with a two-flop synchronizer in each
+direction, fetches one 32-bit value from the core. A write to ROB_PEAK
+performs its clear the same way.
+
+1. At the first ``hclk`` edge of the data phase at which the acknowledge is
+   seen low, the AHB side loads the counter index and a clear flag into
+   holding flops and raises its request level.
+2. The core samples the request through its synchronizer. In the one cycle
+   in which it sees the request high while its acknowledge is still low, it
+   captures the selected counter into a result register, clears the peak for
+   a ROB_PEAK write, and raises its acknowledge.
+3. The AHB side sees the acknowledge, takes the result into its read data
+   and ends the wait states. It lowers its request at the same edge.
+4. The core lowers its acknowledge once it sees the request low. The next
+   core-domain transfer waits until the AHB side sees the acknowledge low.
+
+A reset of either side only lowers a level, so it can never make a stale
+request look like a new one. While STATUS bit 0 shows the core in reset, a
+core-domain transfer gets an ERROR response, and one that is in progress
+when the core enters reset ends in ERROR rather than waiting. A ROB_PEAK
+clear that an AHB reset cuts short may or may not have taken place, because
+the core may have seen the request before it fell.
+
+The counters are kept in the top. The count of each link is taken from the
+link valid pins, registered under the same local reset as the ingress, so it
+needs no tile port. The link and output counts are 32 bits wide and wrap.
+The release logic of each vault group counts its stored flits, which leave
+out bypassed flits although their entries are written, and the counters
+keep the peak of that count in 7 bits.
+
+A read returns the counter as it stands in the core cycle of step 2. The link
+and output counts take each event from a registered copy of the link valid or
+of the transfer, so they include it one edge late. The stored count follows
+the buffer one cycle late, and the peak follows the count one cycle later.
+The interface document gives the cycle from which each counter includes an
+event.
+
+Memories
+========
+
+The 16 SRAMs are ``fakeregfile_64x64`` macros, each 8.36 by 28 um, with signal
+pins on the left edge on M4 and supply stripes on M4. Each vault group uses
+two of them as one array of 64 entries by 128 bits. Read and write clock pins
+both take ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro
+     - Contents of each entry
+   * - SRAM A
+     - ``flit[63:0]``
+   * - SRAM B
+     - ``flit[95:64]`` in bits 31:0, and arrival metadata in bits 63:32:
+       merge input in bits 63:61 and the arrival cycle stamp in bits 60:32
+
+Every flit that the merge takes is written, bypassed flits included. The
+arrival stamp is the value of a free-running 29-bit cycle counter of the
+vault group in the cycle of the merge grant, which is also the cycle of the
+write, so the merge entries need no storage for it. The counter is cleared by
+the core reset. The metadata is stored for debug, is never read, and does not
+reach any port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pins
+     - Behaviour
+   * - ``rclk``, ``ren_in``, ``raddr_in[5:0]``
+     - Read address and enable (active high) are sampled at a rising edge.
+       ``rdata_out[63:0]`` is valid 218 ps after that edge and is used in the
+       next cycle
+   * - ``wclk``, ``wen_in``, ``waddr_in[5:0]``, ``wdata_in[63:0]``,
+       ``wmask_in[63:0]``
+     - Sampled at a rising edge with ``wen_in`` high. Bit i is written where
+       ``wmask_in[i]`` is 1
+   * - every input
+     - 50 ps setup and 50 ps hold
+
+The design never reads an entry in the cycle in which it writes it, and the
+project's model of the macro returns X if that happens. The model is written
+from the macro's Liberty view, because the kit's simulation model has other
+ports. The clock pins of the SRAMs hang on the register tree, so that their
+50 ps hold needs few buffers.
+
+Scan
+====
+
+The design has full scan with the ASAP7 scan flops, and the clock gates are
+ICG cells whose test enable is ``scan_en``, so every flop is clocked in shift.
+Every chain stays within one clock domain, and no chain ends on the first
+stage of a synchronizer. Each tile has four chains. The top brings them and
+its own chains to 40 scan ports. The ports of the 32 tile chains sit at the
+die edge beside their own tile, and those of the top's own chains, with
+``scan_en`` and ``test_mode``, at the south end of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Ports
+     - Chain
+   * - ``scan_in[4t+j]``, ``scan_out[4t+j]``
+     - Chain j (0 to 3) of tile t (0 to 7)
+   * - ``scan_in[38:32]``, ``scan_out[38:32]``
+     - The top's own ``clk`` chains
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - The top's ``hclk`` chain
+
+The chains are stitched after placement. The tile's trial synthesis at depth
+4 has 6,560 flops, so a tile chain holds 1,640. The trial synthesis of the
+top's RTL has 16,840 flops of its own. Nearly all of them are on ``clk``, so
+each of the seven ``clk`` chains holds about 2,400 flops and shifts in about
+24 us at 100 MHz. The top was kept at eight chains of its own when the merge
+inputs grew, at the cost of longer chains.
+
+A tile-chain port at the south end of the spine missed its functional budget
+of half the core period by about 200 ps on the wire of about 500 um to the
+northern tiles (see the top's trial record), so these ports sit beside their
+tiles. The floorplan check (``scripts/check_floorplan.py``) fails a placement
+in which any of the 64 ports is not beside its tile.
+
+Floorplan
+=========
+
+Tile
+----
+
+The tile is a rectangle twice as tall as it is wide, sized from about
+3,850 um2 of cells. The 5,500 scan flops at 0.36 um2 (``SDFHx1``) take about
+2,000 um2, and the other 19,500 cells at an average of about 0.095 um2 take
+about 1,850 um2. At the starting utilization of 52% the core needs
+3,850 / 0.52 = 7,400 um2, which at a height of twice the width is about 61 by
+122 um. The outline is planned at about 60 by 120 um and fixed from the first
+synthesis as a whole number of 0.27 um rows. The tile's trial synthesis at
+depth 4 gave 17,963 cells with 3,620 um2 of area once the flops are counted
+as scan flops, and the floorplan step took an outline of 60.048 by 119.880 um
+from it, at 51.7%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Edge
+     - Ports
+     - Pins
+   * - Spine (long)
+     - ``xo_`` 7 x 98, ``mi_`` 7 x 98, ``mo_`` 8 x 98, ``rc_`` 8 x 2, and
+       ``clk`` at mid-height
+     - 2,172 and ``clk``
+   * - Outer (long)
+     - ``lnk_0`` and ``lnk_1``, 2 x 98
+     - 196
+   * - North
+     - ``pt_in_valid``, ``pt_in_data``
+     - 257
+   * - South
+     - ``pt_out_valid``, ``pt_out_data``
+     - 257
+   * - North and south
+     - ``cfg_`` (50), ``rst_sync_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 61
+   * - Total
+     -
+     - 2,944
+
+The 2,172 network and credit pins of the spine edge sit on M4 and M6, spread
+over the full edge and grouped by link. A 120 um edge has 2,500 M4 tracks at
+48 nm and 1,875 M6 tracks at 64 nm, so the pins take 2,172 / 4,375 = 50% of
+the tracks. ``pt_in`` and ``pt_out`` pins sit at identical x positions on the
+north and south edges, so that the bus of one tile lines up with the next.
+
+Inside the tile, the ingress and the hash sit at the outer edge, the
+first-stage and middle-switch registers along the spine edge, and the
+crossbar between them. The pass-through flops sit in a band at mid-height
+under the bus, which runs north to south on M5. The tile routes on M1 to M6
+and its grid ends at M6, so that the top can route over it on M7.
+
+Die and spine
+-------------
+
+The left column holds tiles 0 to 3 and the right column tiles 4 to 7, both
+numbered north to south, with the spine between them. The right-column tiles
+are mirrored about the vertical axis, so that their spine edge faces west.
+Tiles in a column are 12 um apart, which is the channel limit. The link ports
+of each tile leave the die at its outer edge, and the ports of its four scan
+chains sit at the die edge beside it. Vault groups 0 to 3 sit in the north
+half of the spine with their outputs on the north edge, and vault groups 4
+to 7 in the south half with their outputs on the south edge. The
+two SRAMs of a vault group are placed near its output register, and no two
+SRAMs share one bump cell of a rail. The AHB slave, the mailbox, the counters
+and the reset synchronizer sit at the south end of the spine next to their
+ports, away from the mid-height cut. The pass-through bus of column c enters
+on the north edge above the column and leaves on the south edge below it.
+
+The spine is sized for wiring, not for cells. The north half holds tiles 0,
+1, 4 and 5 and vault groups 0 to 3, so the wires that cross the spine's
+mid-height are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Group
+     - Links that cross
+     - Wires
+   * - First-stage links (98 wires each)
+     - 32 of 56
+     - 3,136
+   * - Middle-to-merge links (98 wires each)
+     - 32 of 64
+     - 3,136
+   * - Reorder credits (2 wires a pair)
+     - 32 of 64 tile and vault-group pairs
+     - 64
+   * - Total
+     -
+     - 6,336
+
+A few dozen configuration, counter and reset wires come on top. Of the
+first-stage links, the 16 that join tiles in one column (1,568 wires) route
+on M7 over the tiles. The vertical layers M3, M5 and M7 give 27.8, 20.8 and
+15.6 tracks a micron, 64 in all, of which about 50 a micron are taken as
+usable after the power straps. A spine of 120 um would give about 6,000
+usable tracks, too few for 6,336 wires. The spine is planned at 165 um, which
+gives about 8,250, so the 4,768 wires left in the spine take 58% and all
+6,336 would take 77%. The first global route sets the final width.
+
+The top's trial global route ended without overflow. At mid-height 7,286
+routes crossed the spine and took 73% of its free vertical tracks, with the
+hot spots at the SRAM pins rather than at the cut, so the spine stays at
+165 um. In that trial the links between tiles of one column were buffered
+in the spine, and none of them routed over the tiles on M7.
+
+With tiles of 60 by 120 um, the die is 60 + 165 + 60 = 285 um wide and
+4 x 120 + 3 x 12 = 516 um tall inside its edge margin, about 295 by 530 um
+overall. The top's trial, built around the tile of the depth-3 trial
+(57.024 by 113.940 um), had a die of 298.566 by 510.840 um.
+
+Channels
+--------
+
+Each 12 um channel between two tiles of a column carries the 257
+pass-through wires straight across from one tile to the next, and the
+short-edge pins of the two tiles (at most 2 x 61 wires) from the spine along
+the channel. The channel has 250 M4 and 187 M6 tracks along it, so these take
+about 28% of them.
+
+Power
+=====
+
+Bumps at a 40 um pitch cover the die in a checkerboard of VDD and VSS and feed
+straps on M9 and M8. M7 straps run over the spine and the tiles and join the
+tile grid at its M6 straps. The tile grid has M1 and M2 rails and M5 and M6
+straps, with added straps and vias where the middle switch sits under the
+pass-through bus, which is where the peak current lands. The spine grid has
+M1 and M2 rails and M5, M6 and M7 straps. Each SRAM draws 4 mW (an estimate)
+in 234 um2, about 17 W/mm2, so it gets M5 straps over its M4 stripes, M6 straps
+across them at about 4.3 um pitch and M7 straps above.
+
+IR-drop budget
+--------------
+
+The static drop of each rail must stay within 3% of VDD at 1.25 times the
+peak-workload power. The drops of the two levels add, so the limit is split
+between them. Sign-off measures the drop at the workload power, and static
+drop is linear in current, so each level's share is divided by 1.25.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Level
+     - Share at 1.25 times power
+     - Limit at workload power
+   * - ``rqn_tile``
+     - 0.6%
+     - 0.6 / 1.25 = 0.48%
+   * - ``warbler_rqn``
+     - 2.4%
+     - 2.4 / 1.25 = 1.92%
+   * - Total
+     - 3.0%
+     - 2.4%
+
+The tile gets the small share because its own grid is short and dense. The
+top carries most of the drop in the thin M8 and M9 and in the spreading from
+the bumps, which alone were estimated at about 1.7% at workload power. The
+project's IR script scales each map by 1.25 and adds the tile's worst drop to
+the top's map at each tile. The SRAM power figures in every IR result are
+estimates.
+
+The peak workload's activity rises with its throughput. The two-entry merge
+inputs raised the cycle model's rate at depth 3 from 6.86 to 7.35 requests a
+cycle, about 7%, so the peak-workload power is expected to rise by about as
+much over an estimate made for single-entry merge inputs. The power for the
+IR maps comes from the testbench's workload run on the design as built.
+
+Clock tree
+==========
+
+The clock enters at the south edge and runs up the spine to its middle, where
+the top tree splits into a north trunk and a south trunk. The clock pin of
+each tile, at mid-height of its spine edge, is a leaf of the top tree,
+balanced against the tile's internal insertion delay from its timing view,
+and the eight tile clock pins are balanced within 20 ps. The tile tree is
+built with a skew target of 30 ps, so two registers in different tiles differ
+by at most 20 + 30 = 50 ps, which is the skew allowed between tiles in the
+budgets below. The skew limit of 100 ps holds across the hierarchy. Clock
+gates (``rqn_clock_gate``) are used on wide register banks that load under an
+enable, such as FIFO entries, merge input entries and the release and output
+registers, and never on the pass-through flops.
+
+Timing budgets
+==============
+
+Setup is met at SS (0.63 V, 100 C), and hold at SS and at FF. The clock
+uncertainty is 28 ps for setup and 8 ps for hold.
+
+Between tiles
+-------------
+
+Every tile input goes to a register at the tile edge, and every tile output
+comes from one. Each port path inside the tile may take at most 20% of the
+period, 0.2 x 943 = 189 ps, so the tile's constraints give each of its ports
+an external delay of 943 - 189 = 754 ps. A path from a register in one tile
+to a register in another then leaves this much for the top-level wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Item
+     - ps
+   * - Period
+     - 943
+   * - Source tile, from its register to its pin
+     - -189
+   * - Destination tile, from its pin to its register
+     - -189
+   * - Setup uncertainty
+     - -28
+   * - Skew between tiles
+     - -50
+   * - 5% OCV, 0.05 x 943
+     - -47
+   * - Left for the top-level wire
+     - 440
+
+That covers 550 um on M5, M6 or M7, the length of the longest first-stage
+link (tile 0 ``xo_7`` to tile 7 ``mi_7``). The middle-to-merge links are up to
+480 um long, and the merge input queue adds no tile budget at their end. In
+the top's trial, with parasitics from its global route, the longest link met
+with 17.8 ps to spare, and the worst one, tile 3 ``xo_5`` to tile 0
+``mi_5``, missed by 27.4 ps.
+
+Top boundary
+------------
+
+The external delays at the top's ports, in and out, are the requirement's.
+The table shows what they leave inside the design before OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 20 42
+
+   * - Ports
+     - External delay
+     - Left inside (period - delay - 28 ps)
+     - Path inside
+   * - ``lnk_``
+     - 470 ps
+     - 445 ps
+     - Die edge to the tile's outer edge, and 189 ps in the tile
+   * - ``vg_``
+     - 425 ps
+     - 490 ps
+     - Output register in the spine to the pin, and from the ready pin
+       through the release decision to the expected numbers, valid bits,
+       release credits and the clock-gate enables of the release and output
+       registers
+   * - ``pt_``
+     - 375 ps
+     - 540 ps
+     - Die edge to the north edge of tile 4c, or from the south edge of tile
+       4c+3, and 189 ps in the tile
+   * - ``ahb_``
+     - 1.0 ns
+     - 1,472 ps of 2.5 ns
+     - Slave registers at the south end of the spine
+   * - ``scan_``, ``test_``
+     - 50% of the period in ``func``
+     -
+     -
+   * - every port in ``shift``
+     - 20% of 10 ns
+     -
+     -
+
+Every crossing between ``clk`` and ``hclk`` is bounded by a ``set_max_delay``
+of one core period (943 ps) with ``-ignore_clock_latency``, and has a false
+path for hold.
+
+Size
+====
+
+The plan gave the tile about 25,000 instances and the top about 17,000 of
+its own. The two-entry merge inputs, added after the cycle model, raised the
+top's estimate to about 28,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 30 34
+
+   * - Level
+     - Planned
+     - Trial result
+     - Main contents
+   * - ``rqn_tile``
+     - 25,000
+     - 17,963 cells synthesized and 23,693 instances placed, at depth 4
+     - 6,560 flops, of which 3,072 (8 x 4 x 96) hold the middle-switch
+       FIFOs
+   * - ``warbler_rqn`` own
+     - 17,000 of logic, then about 28,000
+     - 34,357 to 45,641 cells synthesized
+     - 16,840 flops, of which 12,288 (8 x 8 x 2 x 96) hold the merge input
+       queues
+
+The tile's figures come from its trial synthesis and placement with the
+project's flow at depth 4. The run record of the tile's trial is still the
+one at depth 3, which gave 16,242 cells with 5,760 flops and 21,696 placed
+instances. The top's figures come from two syntheses. The top's trial run
+gave 34,357 cells with 11,657 registers, and a trial synthesis of the top's
+RTL alone gave 45,641 cells with 16,840 registers. The difference between
+the two has not been traced.
+
+The sign-off size check counts synthesized cells, not buffers, and fails a
+level above 1.5 times its ceiling. The ceilings are twice the planned
+figures, 50,000 for the tile and 34,000 for the top, so the top fails above
+51,000. Both of the top's figures are within that, but above the planned
+17,000 and the revised 28,000. The top's placed count also holds repeaters on
+about 12,000 top-level wires (56 + 64 links of 98 wires, and the reorder
+credits) and hold buffers at the SRAM inputs. The top's trial placed 131,095
+cells besides 19,441 taps and end caps, 95,624 of them repair buffers and
+inverters, against about 40,000 expected. About a third of those buffers
+follow from the wire estimate of the placement, which prices every wire at
+the kit's average resistance.
+
+``MID_BUFFER_DEPTH`` is set among the depths from 2 to 4 at which the cycle
+model meets the throughput requirement, to come nearest 25,000 placed
+instances in the tile. It is never raised only to approach that estimate.
+With two-entry merge inputs every depth meets its requirement (see
+Throughput), and trial placements of the tile gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Depth
+     - Placed tile instances
+     - Cycle model (requests a cycle)
+   * - 2
+     - 20,644
+     - 7.224
+   * - 3
+     - 21,696
+     - 7.346
+   * - 4
+     - 23,693
+     - 7.396
+
+Depth 4 comes nearest 25,000, so ``MID_BUFFER_DEPTH`` is 4. Note that depth
+2 also meets 7.0, with about 770 fewer flops in each tile.
+
+Throughput
+==========
+
+The requirement is 7 requests a cycle delivered over the eight outputs under
+uniform random addresses with every link offering load, or 6.5 at a buffer
+depth of 2. The cycle model (``model/rqn_cycle.py``) measures it with every
+credit loop at 4 cycles, as specified above. Its workload offers a flit on
+each of the 16 links in every cycle in which the link holds a credit, with
+uniform random 36-bit addresses, hash seed 0, every switch enabled, the
+middle-switch limit at the depth, the reorder limit at 4 and every output
+always ready. Each figure is the mean over seeds 1 to 5 of 20,000 cycles
+after 2,000 cycles of warm-up. The model starts the senders with their six
+credits, so the credit return after reset is not modelled.
+
+With merge input queues of two entries (``--merge-depth 2``) the model gives
+these figures, which a rerun reproduced exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 12 12 9 14 16 14
+
+   * - Depth
+     - Mean (requests a cycle)
+     - Lowest seed
+     - Highest seed
+     - Target
+     - Zero-load latency (cycles)
+     - Loaded mean latency (cycles)
+     - Reorder buffer peak
+   * - 2
+     - 7.224
+     - 7.207
+     - 7.252
+     - 6.5
+     - 7
+     - 24.5
+     - 14
+   * - 3
+     - 7.346
+     - 7.333
+     - 7.372
+     - 7.0
+     - 7
+     - 28.1
+     - 18
+   * - 4
+     - 7.396
+     - 7.373
+     - 7.428
+     - 7.0
+     - 7
+     - 31.0
+     - 17
+
+Every seed meets 7.0 at every depth, and the zero-load latency is 7 cycles on
+all 128 paths of links and vault groups. At depth 4, 46.2% of the ingress
+head cycles send, 28.9% wait for a middle-switch credit and 22.1% for a
+reorder credit.
+
+The merge inputs were first planned as single registers with one merge
+credit. The model then gave 6.552, 6.863 and 7.001 at depth 2, 3 and 4, short
+of 7.0 by 0.14 at the planned depth of 3, with two of five seeds below 7.0 at
+depth 4. The limiting loop was the one from the middle switch to the merge.
+Each tile could send only one flit every 4 cycles to each vault group, so a
+middle-switch FIFO whose head waited for a busy merge input blocked the
+traffic behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 28 22 22
+
+   * - Depth
+     - Heads sent
+     - Heads without a middle-switch credit
+     - Heads without a reorder credit
+     - Heads that lost the stage-1 round robin
+   * - 2
+     - 40.9%
+     - 53.6%
+     - 1.5%
+     - 3.9%
+   * - 3
+     - 42.9%
+     - 47.3%
+     - 6.2%
+     - 3.6%
+   * - 4
+     - 43.8%
+     - 38.5%
+     - 14.6%
+     - 3.2%
+
+The table gives the share of ingress head cycles by outcome with single-entry
+merge inputs. On average 14.6, 19.6 and 22.3 of the 64 middle-switch FIFO
+heads waited for their merge credit at depth 2, 3 and 4, against 1.8, 2.4 and
+2.7 that lost the output round robin. Raising the buffer depth alone did not
+meet 7.0 with margin, so the merge inputs became queues of two entries, with
+the loop still at 4 cycles and the latency still 7 cycles.
+
+The model follows these rules of the design: the reference link sender,
+credit checks that count an arriving credit in the same cycle, stage-1
+requests only with both credits in hand, round-robin pointers that move past
+the granted requester at every grant, a merge that never waits for the
+output, and a reorder credit that can be used two cycles after its release.
+Its release differs from the RTL. The model picks the released flit by round
+robin over the links with the bypass flit as its link's candidate, uses the
+rule R + O + S - T <= 1 with a separate skid buffer, and writes no bypassed
+flit. The RTL releases a ready stored flit first and holds a bypass back
+while read data arrive behind a full output register (see Release and output
+path). The figures above are therefore for the model's release, and the
+testbench's workload run measures the built one.
+
+The model's self-test checks the 7-cycle latency on all 128 paths, delivery
+exactly once, order and sequence for each link and vault group, and the
+range of every counter, FIFO, skid buffer and reorder entry, under full load
+and under limits of 1, random ready and one output held off for 2,000 cycles.
+It fails on a reorder limit one above 4 and on the release rule
+R + O + S - T <= 2. It runs with single-entry merge inputs only.
+
+Protocol models
+===============
+
+Two Murphi models check the ordering protocol at the smallest size at which
+requests collide, and both pass. ``make model`` runs them outside CI with
+rumur, its C compiled with -O2 -mcx16, on 4 threads with a limit of 300 s
+each, and fails on a time-out, a missing tool or any error. Both were written
+before the merge inputs became queues of two entries and before the release
+priority was settled, and neither has been changed since. A rerun of both
+on the current files explored the same numbers of states, in 39 s and 33 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 18 11 11
+
+   * - Model
+     - Scope and size
+     - Granularity
+     - States
+     - Time
+   * - Credit and sequence protocol (``model/murphi/credit_protocol.m``)
+     - 2 links of one tile, 2 middle switches with FIFOs of 2 entries, 1
+       vault group, 2 reorder entries and credits for each link, sequence
+       numbers modulo 4
+     - Messages, where any message that a state does not expect is an error
+     - 3,143,168
+     - 38 s
+   * - Release pipeline (``model/murphi/release_pipeline.m``)
+     - 2 links, 2 entries for each link, sequence numbers modulo 4, SRAM
+       read of one cycle, release register, output register, skid buffer of
+       one entry, ``vg_<v>_ready`` free in every cycle
+     - Cycle by cycle, with the valid table and the bypass
+     - 410,848
+     - 30 s
+
+The models check that a merged flit always finds its entry free, that the
+released flit is the one stored, the order of each link at the release and
+at the output, that no unexpected message arrives (a credit with nothing
+outstanding, a flit into a full FIFO or register, a second merge credit),
+that the skid buffer never overflows, that no SRAM read falls on the edge
+that writes the same entry, and that every flit can drain from every
+reachable state, which rules out deadlock.
+
+Both models were cut down to finish within 5 minutes. Fuller versions passed
+once: the protocol model with a free payload bit on each flit and limit
+changes at run time (30,421,248 states in 9 minutes), and the release model
+with a generation bit on each flit (9,694,592 states in 14 minutes). Neither
+model covers the link sender, the ingress FIFO and the link credits, the core
+and AHB resets, the configuration mailbox, more than one vault group or two
+links, the sequence wrap at 64, the SRAM metadata or the counters. Those are
+left to the testbench.
+
+Of the two-entry merge inputs, the models cover this much:
+
+* The release model starts at the merge output, which it treats as a free
+  input that can deliver any flit in flight in any order. The depth of the
+  merge queues does not enter it, and its results hold for any depth.
+* The protocol model has a merge input of one entry and one merge credit, and
+  it reports a second merge credit in flight as an error. It was not run with
+  two entries. Its check that a merged flit always finds its entry free rests
+  on the reorder credits of the ingress, which bound the flits of a link in
+  flight to its four entries however many of them wait in the merge. The
+  two-entry queue and the merge credit counter are left to the testbench.
+* The protocol model releases a stored flit or the bypass flit in any order,
+  so it also covers the order that the RTL fixes, a ready stored flit first.
+  It never writes a bypassed flit, and the RTL writes every merged flit.
+
+The release model checked the output path with the rule and structure
+described under Release and output path, which differ from the RTL. It has
+not checked the RTL's release logic.
+
+No counterexample was found against the rules that the models state. The
+rules for the output path and the reorder limit were chosen from variants
+that the models rejected, and each of those counterexamples is a testbench
+case. Under the RTL's rule the flit that failed in the first two variants
+waits in its entry until the output path has room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Variant
+     - Failure found
+     - Testbench case
+   * - Release allowed whenever the skid buffer is empty
+     - With ready low, three flits reach the merge in consecutive cycles and
+       are bypassed, and the third lands on a full skid buffer
+     - With the network idle and ``vg_<v>_ready`` low, link 0 sends three
+       requests to vault group v in consecutive cycles, with addresses that
+       hash to three different middle switches. Ready stays low for 10
+       cycles and then rises. Sequence numbers 0, 1 and 2 leave in order,
+       none is lost, and the flit stays stable while valid is 1 and ready
+       is 0
+   * - Release allowed while R + O + S - T <= 2
+     - The same with four flits from two links
+     - The same with four requests from two links
+   * - Reorder limit of 3 with 2 entries for each link (both models)
+     - A stored entry holds another flit of the same link, or is claimed
+       twice
+     - CREDIT_LIMITS is written with a reorder limit of 7, which is used as
+       4. Only link 0 sends, all to vault group v, with ready low for 200
+       cycles. ROB_PEAK v then reads 4 and LINK_COUNT 0 reads 12 (2 in the
+       output and release registers, 4 stored in the reorder buffer and 6 in
+       the ingress FIFO). When ready rises, every request leaves in order
+
+The models also point at three more testbench cases:
+
+* A stored entry of one link is releasable in the cycle in which an
+  in-sequence flit of another link arrives. Both leave, in order.
+* ``vg_<v>_ready`` is toggled at random under full load. Nothing is lost and
+  the order is kept.
+* One output is held off for 2,000 cycles under full load. Its reorder buffer
+  fills to 64, the other outputs keep delivering at a lower rate, and all
+  traffic drains in order once ready rises.
+
+The RTL's release adds one case that the models never saw. A stored flit is
+released while the output register is full and ready is 1, and in the next
+cycle an in-sequence flit of another link reaches the merge while no entry is
+ready. The bypass waits, the flit is released from its entry in the cycle
+after, and each link's order is kept.
+
+Verification
+============
+
+A Python reference model predicts the delivered set of requests and the
+order for each link and vault group from the testbench's trace, and the
+cycle model measures throughput against buffer depth. The ordering protocol
+is checked with the Murphi models above. The
+top-level testbench is written from this specification and the interface
+document. Its workload run offers load on all 16 links in every cycle with
+uniform random addresses and payloads that invert each cycle, toggles the
+pass-through bus every cycle and prints ``FIGURE throughput_rpc``, which
+fails the run below 7.0 (6.5 at depth 2). A separate run prints
+``FIGURE zero_load_latency_cycles``, the worst zero-load latency over every
+link and vault group, which fails the run above 9. Both runs must also pass
+on the final netlist.
+
+Weaknesses and open items
+=========================
+
+These points are known and not yet closed.
+
+* The release Murphi model checked the rule R + O + S - T <= 1 with a
+  separate skid buffer, round robin between stored and bypass flits and no
+  write of bypassed flits. The RTL releases a ready stored flit first, uses
+  the release register as the skid buffer, writes every merged flit, starts
+  the read before the release is decided and holds a bypass back while read
+  data arrive behind a full output register. The model did not check the
+  rule as built, and only the testbench covers it.
+* The protocol model was not run with merge input queues of two entries or
+  with the merge credit counter of 0 to 2.
+* The cycle model's figures are for its own release rule, not the RTL's, and
+  its self-test runs only with single-entry merge inputs. The throughput of
+  the built design is first measured by the testbench's workload run.
+* The RTL has no assertion that a link never has a bypass flit and a ready
+  entry at once, which the models advise.
+* The top's own logic synthesizes to 34,357 to 45,641 cells, above the
+  plan's 17,000 and the revised 28,000, though within the size check's
+  51,000. The two syntheses differ by 5,183 registers, and the reason has not
+  been traced.
+* The run record of the tile's trial describes the tile at depth 3. The
+  figures at depth 4 have no run record of their own yet.
