@@ -107,6 +107,6 @@ module rqn_fifo #(
   end
 
   // Pop only a present head
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
 
 endmodule
