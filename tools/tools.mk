@@ -23,3 +23,6 @@ EQUIV_RUN      = tools/equiv.sh
 FLOW_HOOKS    := $(CURDIR)/tools/hooks
 
 TOOL_VERSIONS  = $(SYNTH_VERSION) | $(PNR_VERSION) | $(EQUIV_VERSION)
+
+# Four-state simulation hook of the scan and reset checks
+SIM_RUN        = tools/sim.sh
