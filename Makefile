@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        ?= build
 RTL_DIR      ?= rtl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
 
@@ -20,7 +21,7 @@ SYNTH_COMMON = flow/lib/common.tcl
 VIEW_CORNERS = SS TT FF
 
 # Stage that the abstract and timing views are written from
-VIEW_STAGE_rqn_tile ?= 3_place
+VIEW_STAGE_rqn_tile ?= 6_final
 VIEW_STAGE_warbler_rqn ?= 3_place
 
 # Top-level inputs from the tile
@@ -81,10 +82,44 @@ $(BUILD)/$(1)/stamps/cts.sha: $(BUILD)/$(1)/3_place.odb FORCE
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/cts.tcl 2>&1 | tee $(BUILD)/$(1)/logs/4_cts.log
 
+# Global route with repair on the routes
+$(BUILD)/$(1)/stamps/grt.sha: $(BUILD)/$(1)/4_cts.odb FORCE
+	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl \
+	  $(FLOW_COMMON) flow/lib/global_route.tcl $(wildcard constraints/$(1).*.sdc)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/stamps/grt.sha
+	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/global_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_1_grt.log
+
+# Detailed route and repair on extracted wires
+$(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl \
+	  $(FLOW_COMMON) flow/lib/detail_route.tcl $(wildcard constraints/$(1).*.sdc)
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
+	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/detail_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_2_route.log
+
+# Fill, extraction and the final database, DEF, netlist and SPEF
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_2_route.odb FORCE
+	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl \
+	  $(FLOW_COMMON) flow/lib/final.tcl $(wildcard constraints/$(1).*.sdc)
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/stamps/final.sha
+	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/final.tcl 2>&1 | tee $(BUILD)/$(1)/logs/6_final.log
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/6_final.spef $(BUILD)/$(1)/6_final.layouts: $(BUILD)/$(1)/6_final.odb
+
+# GDS merge by KLayout, with the cells' own layouts as instances
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.layouts flow/lib/stream_gds.py \
+  $(foreach hard,$(HARD_BLOCKS_$(1)),$(BUILD)/$(hard)/6_final.gds)
+	$(KLAYOUT_PYTHON) flow/lib/stream_gds.py --def $(BUILD)/$(1)/6_final.def --layouts $(BUILD)/$(1)/6_final.layouts \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(1) --out $$@.part 2>&1 | tee $(BUILD)/$(1)/logs/6_gds.log
+	mv $$@.part $$@
+
 # Abstract and one timing view a corner, each in a session of its own
 $(BUILD)/$(1)/stamps/views.sha: $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).odb FORCE
 	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION) $(VIEW_STAGE_$(1))" $$< flow/$(1)/setup.tcl \
-	  $(FLOW_COMMON) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc)
+	  $(FLOW_COMMON) flow/lib/views.tcl $(wildcard constraints/$(1).*.sdc) \
+	  $(wildcard $(BUILD)/$(1)/$(VIEW_STAGE_$(1)).spef)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/stamps/views.sha
 	@mkdir -p $(BUILD)/$(1)/views
@@ -101,16 +136,22 @@ $(eval $(call block_rules,rqn_tile))
 $(eval $(call block_rules,warbler_rqn))
 
 include flow/warbler_rqn/rules.mk
+include flow/checks.mk
 
 # Tile targets
 TILE = $(BUILD)/rqn_tile
 
-.PHONY: synth-tile floorplan-tile place-global-tile place-tile cts-tile views-tile picture-tile ci-tile equiv-tile early-tile
+.PHONY: synth-tile floorplan-tile place-global-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile
+.PHONY: picture-tile routed-picture-tile ci-tile equiv-tile early-tile signoff-tile
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-global-tile: $(TILE)/3_1_place_gp.odb
 place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
+grt-tile: $(TILE)/5_1_grt.odb
+route-tile: $(TILE)/5_2_route.odb
+final-tile: $(TILE)/6_final.odb
+gds-tile: $(TILE)/6_final.gds
 views-tile: $(TILE)/views/rqn_tile.lef
 
 # Picture of the placed tile, drawn by OpenROAD from the DEF and cut to 16
@@ -120,6 +161,17 @@ picture-tile: $(TILE)/3_place.odb
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $(TILE)/rqn_tile_placed.png -colors 16 -strip runs/rqn_tile_placed.png
 	@ls -l runs/rqn_tile_placed.png
+
+# Picture of the routed tile, with its wiring over the cells
+routed-picture-tile: $(TILE)/6_final.def
+	DEF=$(CURDIR)/$(TILE)/6_final.def IMAGE=$(CURDIR)/$(TILE)/rqn_tile_routed.png PICTURE=routed BLOCK=rqn_tile \
+	  BUILD_DIR=$(CURDIR)/$(TILE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
+	convert $(TILE)/rqn_tile_routed.png -colors 16 -strip runs/rqn_tile_routed.png
+	@ls -l runs/rqn_tile_routed.png
+
+# Whole sign-off of the routed tile
+signoff-tile: $(TILE)/6_final.gds $(TILE)/1_synth.v
+	signoff run signoff/rqn_tile.toml --out $(BUILD)/signoff/rqn_tile
 
 # Continuous integration: the tile through global placement, held to its checks
 ci-tile: $(TILE)/3_1_place_gp.odb
@@ -142,3 +194,5 @@ model:
 
 model-check:
 	$(MAKE) -C model check
+
+include flow/ci.mk
