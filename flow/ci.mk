@@ -1,0 +1,5 @@
+# Continuous integration
+
+.PHONY: ci
+ci:
+	$(PYTHON) scripts/run_ci.py
