@@ -4,6 +4,7 @@ BUILD ?= ../build/model
 THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 PYTHON ?= python3
+MERGE_DEPTH ?= 2
 
 MURPHI_MODELS := credit_protocol release_pipeline
 
@@ -38,7 +39,7 @@ $(BUILD)/murphi/%.log: $(BUILD)/murphi/% FORCE
 check: self-test traces
 
 self-test:
-	$(PYTHON) rqn_cycle.py --self-test
+	$(PYTHON) rqn_cycle.py --self-test --merge-depth $(MERGE_DEPTH)
 
 traces:
 	$(PYTHON) rqn_model.py ../tests/cases/trace_good.log

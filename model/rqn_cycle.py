@@ -102,12 +102,12 @@ class Network:
         self.expected = [[0] * LINKS for _ in range(GROUPS)]
         self.rob_valid = [[False] * ROB_ENTRIES for _ in range(GROUPS)]
         self.rob_data = [[None] * ROB_ENTRIES for _ in range(GROUPS)]
-        self.rob_written = [[-1] * ROB_ENTRIES for _ in range(GROUPS)]
         self.release_pointer = [0] * GROUPS
         self.release_out = [[0] * LINKS for _ in range(GROUPS)]
-        self.release_stage = [None] * GROUPS
+        self.bypass_clear = [None] * GROUPS
+        self.read_data = [None] * GROUPS
+        self.release_register = [None] * GROUPS
         self.out_register = [None] * GROUPS
-        self.skid = [None] * GROUPS
         self.rob_peak = [0] * GROUPS
 
     # Traffic
@@ -132,7 +132,6 @@ class Network:
     # One clock cycle
 
     def step(self):
-        cycle = self.cycle
         mid_limit = self.mid_limit
         rob_limit = self.rob_limit
 
@@ -195,83 +194,21 @@ class Network:
                 self.alloc_pointer[tile][group] = (port + 1) % TILES
                 self.waits["mid head: lost allocation"] += sum(wants) - 1
 
-        # Merge, release and reorder buffer writes
+        # Merge and release decisions
         merged = [None] * GROUPS
-        released = [None] * GROUPS
+        decisions = [None] * GROUPS
         for group in range(GROUPS):
             inputs = self.merge_in[group]
             port = round_robin([bool(fifo) for fifo in inputs], self.merge_pointer[group])
             if port is not None:
                 self.merge_pointer[group] = (port + 1) % TILES
                 merged[group] = (port, inputs[port][0])
-            arriving = merged[group][1] if merged[group] else None
-
-            transfer = self.out_register[group] is not None and self.ready[group]
-            occupancy = ((self.release_stage[group] is not None)
-                         + (self.out_register[group] is not None)
-                         + (self.skid[group] is not None) - transfer)
-            candidates = [None] * LINKS
-            for link in range(LINKS):
-                entry = 4 * link + self.expected[group][link] % 4
-                if self.rob_valid[group][entry]:
-                    candidates[link] = ("stored", entry)
-            if arriving is not None and arriving.seq == self.expected[group][arriving.link]:
-                require(candidates[arriving.link] is None,
-                        f"group {group} link {arriving.link}: bypass and stored entry compete")
-                candidates[arriving.link] = ("bypass", arriving)
-            if occupancy <= 1:
-                link = round_robin([c is not None for c in candidates], self.release_pointer[group])
-                if link is not None:
-                    self.release_pointer[group] = (link + 1) % LINKS
-                    released[group] = (link, candidates[link])
-            elif any(candidates):
-                self.waits["release: output path full"] += 1
+            decisions[group] = self.release_decision(group, merged[group])
 
         # Commit the vault groups
         release_sent = [row[:] for row in self.release_out]
         for group in range(GROUPS):
-            ready = self.ready[group]
-            if self.out_register[group] is not None and ready:
-                flit = self.out_register[group]
-                self.delivered.append((cycle, group, flit))
-                self.out_register[group] = None
-            if self.out_register[group] is None and self.skid[group] is not None:
-                self.out_register[group] = self.skid[group]
-                self.skid[group] = None
-            stage = self.release_stage[group]
-            if stage is not None:
-                kind, value = stage
-                if kind == "stored":
-                    require(self.rob_written[group][value] != cycle,
-                            f"group {group} entry {value} read in the cycle it was written")
-                    value = self.rob_data[group][value]
-                if self.out_register[group] is None:
-                    self.out_register[group] = value
-                else:
-                    require(self.skid[group] is None, f"group {group} skid overflow")
-                    self.skid[group] = value
-            self.release_stage[group] = None
-
-            release_pulse = [0] * LINKS
-            if released[group] is not None:
-                link, (kind, value) = released[group]
-                if kind == "stored":
-                    self.rob_valid[group][value] = False
-                self.release_stage[group] = (kind, value)
-                self.expected[group][link] = (self.expected[group][link] + 1) % SEQ_MODULUS
-                release_pulse[link] = 1
-            if merged[group] is not None:
-                port, flit = merged[group]
-                bypassed = released[group] is not None and released[group][1][0] == "bypass"
-                if not bypassed:
-                    entry = 4 * flit.link + flit.seq % 4
-                    require(not self.rob_valid[group][entry],
-                            f"group {group} entry {entry} claimed twice")
-                    self.rob_valid[group][entry] = True
-                    self.rob_data[group][entry] = flit
-                    self.rob_written[group][entry] = cycle + 1
-            self.rob_peak[group] = max(self.rob_peak[group], sum(self.rob_valid[group]))
-            self.release_out[group] = release_pulse
+            self.release_out[group] = self.commit_release(group, merged[group], decisions[group])
 
         # Commit the merge input registers
         merge_credit_sent = [row[:] for row in self.merge_credit_out]
@@ -361,6 +298,103 @@ class Network:
 
         self.cycle += 1
 
+    # A ready stored entry goes first, by round robin over the links, and
+    # its read starts from registered state whether or not it is released.
+    # The merged flit is bypassed only when no entry is ready.
+    def release_decision(self, group, merged):
+        expected = self.expected[group]
+        valid = self.rob_valid[group]
+        out_full = self.out_register[group] is not None
+        held = self.release_register[group] is not None
+        landing = self.read_data[group] is not None
+        ready = self.ready[group]
+        require(not (held and landing), f"group {group} release register full while read data land")
+
+        stored_ready = [valid[4 * link + expected[link] % 4] for link in range(LINKS)]
+        read_link = round_robin(stored_ready, self.release_pointer[group])
+        arriving = merged[1] if merged else None
+        candidate = arriving is not None and arriving.seq % 4 == expected[arriving.link] % 4
+        if candidate:
+            require(arriving.seq == expected[arriving.link],
+                    f"group {group} link {arriving.link}: sequence {arriving.seq} passes as next")
+            require(not stored_ready[arriving.link],
+                    f"group {group} link {arriving.link}: bypass and stored entry compete")
+
+        release_ready = not (out_full and (held or landing)) or ready
+        bypass_ready = not (out_full and (held or landing)) or (ready and not landing)
+        release_stored = read_link is not None and release_ready
+        release_bypass = candidate and read_link is None and bypass_ready
+        if read_link is not None and not release_stored:
+            self.waits["release: output path full"] += 1
+        elif candidate and read_link is None and not bypass_ready:
+            self.waits["release: bypass held back"] += 1
+        return read_link, release_stored, release_bypass
+
+    def commit_release(self, group, merged, decision):
+        read_link, release_stored, release_bypass = decision
+        expected = self.expected[group]
+        valid = self.rob_valid[group]
+        ready = self.ready[group]
+
+        # Move the output register and the release register
+        out_flit = self.out_register[group]
+        held = self.release_register[group]
+        landing = self.read_data[group]
+        out_free = out_flit is None or ready
+        if out_flit is not None and ready:
+            self.delivered.append((self.cycle, group, out_flit))
+        if out_free:
+            self.out_register[group] = held if held is not None else landing
+            self.release_register[group] = None
+        elif landing is not None:
+            self.release_register[group] = landing
+        self.read_data[group] = None
+
+        # Read the picked entry, released or not
+        if read_link is not None and merged is not None:
+            entry = 4 * read_link + expected[read_link] % 4
+            require(4 * merged[1].link + merged[1].seq % 4 != entry,
+                    f"group {group} entry {entry} read in the cycle it is written")
+
+        # Release a stored flit or the bypass flit
+        release_pulse = [0] * LINKS
+        clear = self.bypass_clear[group]
+        self.bypass_clear[group] = None
+        if release_stored:
+            entry = 4 * read_link + expected[read_link] % 4
+            flit = self.rob_data[group][entry]
+            require(flit is not None and flit.link == read_link and flit.seq == expected[read_link],
+                    f"group {group} entry {entry} holds another flit than link {read_link} expects")
+            valid[entry] = False
+            self.rob_data[group][entry] = None
+            self.read_data[group] = flit
+            self.release_pointer[group] = (read_link + 1) % LINKS
+            expected[read_link] = (expected[read_link] + 1) % SEQ_MODULUS
+            release_pulse[read_link] = 1
+        if release_bypass:
+            flit = merged[1]
+            require(self.release_register[group] is None, f"group {group} release register overwritten")
+            self.release_register[group] = flit
+            expected[flit.link] = (expected[flit.link] + 1) % SEQ_MODULUS
+            release_pulse[flit.link] = 1
+
+        # Write every merged flit, and clear a bypassed one a cycle later
+        if clear is not None:
+            valid[clear] = False
+            self.rob_data[group][clear] = None
+        if merged is not None:
+            flit = merged[1]
+            entry = 4 * flit.link + flit.seq % 4
+            require(entry != clear, f"group {group} entry {entry} claimed before its late clear")
+            require(not valid[entry], f"group {group} entry {entry} claimed twice")
+            valid[entry] = True
+            self.rob_data[group][entry] = flit
+            if release_bypass:
+                self.bypass_clear[group] = entry
+        stored = sum(valid) - (self.bypass_clear[group] is not None)
+        self.rob_peak[group] = max(self.rob_peak[group], stored)
+        return release_pulse
+
     def run(self, cycles):
         for _ in range(cycles):
             self.step()
@@ -372,20 +406,20 @@ class Network:
         busy = busy or any(f is not None for row in self.mo for f in row)
         busy = busy or any(fifo for row in self.merge_in for fifo in row)
         busy = busy or any(any(row) for row in self.rob_valid)
-        busy = busy or any(s is not None for s in self.release_stage)
+        busy = busy or any(s is not None for s in self.read_data)
+        busy = busy or any(s is not None for s in self.release_register)
         busy = busy or any(s is not None for s in self.out_register)
-        busy = busy or any(s is not None for s in self.skid)
         return not busy
 
 
 # Measurements
 
-def zero_load_latency(depth, seed=1):
+def zero_load_latency(depth, seed=1, merge_depth=1):
     rng = random.Random(seed)
     latencies = {}
     for link in range(LINKS):
         for group in range(GROUPS):
-            network = Network(depth, seed)
+            network = Network(depth, seed, merge_depth=merge_depth)
             addr = (rng.getrandbits(36) & ~(0x7 << 6)) | (group << 6)
             flit = network.inject_now(link, addr)
             for _ in range(50):
@@ -440,10 +474,11 @@ def drain(network, limit=5000):
 
 # Self-test
 
-def self_test():
+def self_test(merge_depth):
+    print(f"self-test: merge input depth {merge_depth}")
     print("self-test: zero-load latency on every link and vault group")
     for depth in (2, 3, 4):
-        latencies = zero_load_latency(depth)
+        latencies = zero_load_latency(depth, merge_depth=merge_depth)
         wrong = {key: value for key, value in latencies.items() if value != PLANNED_LATENCY}
         require(not wrong, f"depth {depth}: latency other than {PLANNED_LATENCY}: {wrong}")
     print(f"  128 paths at depths 2 to 4 take {PLANNED_LATENCY} cycles")
@@ -461,7 +496,7 @@ def self_test():
         stall_group = options.pop("stall_group", None)
         depth = options.pop("depth")
         print(f"self-test: {name}")
-        network = Network(depth, seed=7, **options)
+        network = Network(depth, seed=7, merge_depth=merge_depth, **options)
         rng = random.Random(11)
         network.offer = [True] * LINKS
         for cycle in range(3000):
@@ -492,7 +527,7 @@ def main():
 
     try:
         if arguments.self_test:
-            self_test()
+            self_test(arguments.merge_depth)
             return 0
 
         depths = [int(value) for value in arguments.depths.split(",")]
@@ -502,7 +537,7 @@ def main():
               f"merge input depth {arguments.merge_depth}")
         print("depth  mean    min     max     zero-load  loaded latency  rob peak")
         for depth in depths:
-            zero_load = max(zero_load_latency(depth).values())
+            zero_load = max(zero_load_latency(depth, merge_depth=arguments.merge_depth).values())
             rates, latencies, peaks = [], [], []
             waits = Counter()
             for seed in seeds:

@@ -2,29 +2,36 @@
 --
 -- Cut down to run in under five minutes. The flit payload is a generation bit
 -- that flips each time a link's sequence wraps, not a free bit, and the credit
--- limits are fixed at their maximum. A version with a free payload bit on every
--- flit and rules that rewrite both limits at any time explored 30,421,248
--- states without error but took 9 minutes. Lower limits only remove sends,
--- which the model already leaves optional.
+-- limits are fixed at their maximum. Lower limits only remove sends, which the
+-- model already leaves optional. The two middle switches are a scalarset, so
+-- states that differ only by swapping them are explored once.
 --
 -- Left out at every size: the link ports, ingress FIFOs and link credits, the
--- stage-1 and merge round robins (any order is explored), core reset, and the
--- other seven vault groups. The design's 4 slots per link, 64 sequence values
--- and MID_BUFFER_DEPTH of 3 are scaled to 2 slots, 4 values and depth 2.
+-- stage-1 and merge round robins (any order is explored), the registers of
+-- each credit loop (a message can arrive at any later step), core reset, and
+-- the other seven vault groups. The release is a message step: a merged flit
+-- that is next in sequence may leave at once or wait in its entry, and the
+-- cycle of the late valid-bit clear is left to the release pipeline model. The
+-- design's 4 entries per link, 64 sequence values and MID_BUFFER_DEPTH of 4
+-- are scaled to 2 entries, 4 values and depth 2. The merge input queues keep
+-- their 2 entries and 2 credits for each middle-switch output.
 
 const
   LINK_COUNT: 2;
   SWITCH_COUNT: 2;
   MID_DEPTH: 2;
+  MERGE_DEPTH: 2;
+  QUEUE_SLOTS: 2;
   ROB_SLOTS: 2;
   SEQ_COUNT: 4;
 
 type
   link_t: 0..LINK_COUNT - 1;
-  switch_t: 0..SWITCH_COUNT - 1;
+  switch_t: scalarset(SWITCH_COUNT);
   seq_t: 0..SEQ_COUNT - 1;
   entry_t: 0..LINK_COUNT * ROB_SLOTS - 1;
   mid_count_t: 0..MID_DEPTH;
+  merge_count_t: 0..MERGE_DEPTH;
   rob_count_t: 0..ROB_SLOTS;
 
   flit_t: record
@@ -34,13 +41,8 @@ type
   end;
 
   queue_t: record
-    count: mid_count_t;
-    slot: array [0..MID_DEPTH - 1] of flit_t;
-  end;
-
-  holder_t: record
-    full: boolean;
-    flit: flit_t;
+    count: 0..QUEUE_SLOTS;
+    slot: array [0..QUEUE_SLOTS - 1] of flit_t;
   end;
 
   ghost_t: record
@@ -61,12 +63,12 @@ var
 
   -- middle switches and the merge links
   mid_fifo: array [switch_t] of queue_t;
-  merge_credit: array [switch_t] of boolean;
-  to_merge: array [switch_t] of holder_t;
-  merge_credit_wire: array [switch_t] of boolean;
+  merge_credit: array [switch_t] of merge_count_t;
+  to_merge: array [switch_t] of queue_t;
+  merge_credit_wire: array [switch_t] of merge_count_t;
 
   -- vault group
-  merge_in: array [switch_t] of holder_t;
+  merge_in: array [switch_t] of queue_t;
   expected: array [link_t] of seq_t;
   rob_valid: array [entry_t] of boolean;
   rob_data: array [entry_t] of flit_t;
@@ -80,12 +82,6 @@ begin
   return link * ROB_SLOTS + seq % ROB_SLOTS;
 end;
 
-procedure clear_holder(var holder: holder_t);
-begin
-  holder.full := false;
-  undefine holder.flit;
-end;
-
 procedure push(var queue: queue_t; flit: flit_t);
 begin
   queue.slot[queue.count] := flit;
@@ -94,7 +90,7 @@ end;
 
 procedure pop(var queue: queue_t);
 begin
-  for i: 0..MID_DEPTH - 2 do
+  for i: 0..QUEUE_SLOTS - 2 do
     if i + 1 < queue.count then
       queue.slot[i] := queue.slot[i + 1];
     end;
@@ -145,10 +141,12 @@ begin
     mid_credit_wire[m] := 0;
     mid_fifo[m].count := 0;
     undefine mid_fifo[m].slot;
-    merge_credit[m] := true;
-    clear_holder(to_merge[m]);
-    merge_credit_wire[m] := false;
-    clear_holder(merge_in[m]);
+    merge_credit[m] := MERGE_DEPTH;
+    to_merge[m].count := 0;
+    undefine to_merge[m].slot;
+    merge_credit_wire[m] := 0;
+    merge_in[m].count := 0;
+    undefine merge_in[m].slot;
   end;
   for e: entry_t do
     rob_valid[e] := false;
@@ -206,58 +204,59 @@ ruleset m: switch_t do
   end;
 
   rule "middle switch grants the vault group"
-    mid_fifo[m].count > 0 & merge_credit[m]
+    mid_fifo[m].count > 0 & merge_credit[m] > 0
   ==>
   begin
-    if to_merge[m].full then
-      error "merge link carries a second flit";
+    if to_merge[m].count = MERGE_DEPTH then
+      error "merge link carries more flits than merge credits";
     end;
-    to_merge[m].full := true;
-    to_merge[m].flit := mid_fifo[m].slot[0];
+    push(to_merge[m], mid_fifo[m].slot[0]);
     pop(mid_fifo[m]);
-    merge_credit[m] := false;
+    merge_credit[m] := merge_credit[m] - 1;
     if mid_credit_wire[m] = MID_DEPTH then
       error "more middle-switch credits in flight than entries";
     end;
     mid_credit_wire[m] := mid_credit_wire[m] + 1;
   end;
 
-  rule "merge input register takes a flit"
-    to_merge[m].full
+  rule "merge input queue takes a flit"
+    to_merge[m].count > 0
   ==>
   begin
-    if merge_in[m].full then
-      error "flit arrives at a full merge input register";
+    if merge_in[m].count = MERGE_DEPTH then
+      error "flit arrives at a full merge input queue";
     end;
-    merge_in[m] := to_merge[m];
-    clear_holder(to_merge[m]);
+    push(merge_in[m], to_merge[m].slot[0]);
+    pop(to_merge[m]);
   end;
 
-  rule "middle switch takes its merge credit"
-    merge_credit_wire[m]
+  rule "middle switch takes a merge credit"
+    merge_credit_wire[m] > 0
   ==>
   begin
-    if merge_credit[m] then
-      error "merge credit arrives at a switch that holds it";
+    if merge_credit[m] = MERGE_DEPTH then
+      error "merge credit arrives at a switch that holds all of them";
     end;
-    merge_credit[m] := true;
-    merge_credit_wire[m] := false;
+    merge_credit[m] := merge_credit[m] + 1;
+    merge_credit_wire[m] := merge_credit_wire[m] - 1;
   end;
 
-  -- The release may take the in-sequence flit at once or leave it to the buffer, because the round robin can pick another link
+  -- Let the release take the in-sequence flit at once or leave it in its
+  -- entry. The design bypasses only when no stored entry is ready and the
+  -- output path has room, which picks one of these two outcomes.
   ruleset bypass: boolean do
-    rule "merge picks an input"
-      merge_in[m].full
+    rule "merge takes a queue head"
+      merge_in[m].count > 0
     ==>
     var flit: flit_t;
         entry: entry_t;
     begin
-      flit := merge_in[m].flit;
-      clear_holder(merge_in[m]);
-      if merge_credit_wire[m] then
-        error "second merge credit in flight";
+      flit := merge_in[m].slot[0];
+      pop(merge_in[m]);
+      if merge_credit_wire[m] = MERGE_DEPTH then
+        error "more merge credits in flight than entries";
       end;
-      merge_credit_wire[m] := true;
+      merge_credit_wire[m] := merge_credit_wire[m] + 1;
 
       if bypass & flit.seq = expected[flit.link] then
         release(flit);
@@ -310,12 +309,19 @@ invariant "outstanding reorder credits within the slots"
     rob_outstanding[l] = ghost[l].count + release_wire[l]
   end;
 
-invariant "a flit in the merge finds its slot free"
+invariant "a flit in the merge finds its entry free"
   forall m: switch_t do
-    merge_in[m].full ->
-      !rob_valid[entry_of(merge_in[m].flit.link, merge_in[m].flit.seq)]
+    forall i: 0..QUEUE_SLOTS - 1 do
+      i < merge_in[m].count ->
+        !rob_valid[entry_of(merge_in[m].slot[i].link, merge_in[m].slot[i].seq)]
+    end
+  end;
+
+invariant "merge credits add up to the merge queue depth"
+  forall m: switch_t do
+    merge_credit[m] + to_merge[m].count + merge_in[m].count + merge_credit_wire[m] = MERGE_DEPTH
   end;
 
 liveness "every flit in flight can drain"
   forall l: link_t do rob_outstanding[l] = 0 end
-  & forall m: switch_t do mid_outstanding[m] = 0 & merge_credit[m] end;
+  & forall m: switch_t do mid_outstanding[m] = 0 & merge_credit[m] = MERGE_DEPTH end;
