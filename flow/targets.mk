@@ -1,0 +1,92 @@
+# Targets that sign-off does not measure
+
+TARGETS_DIR  = $(BUILD)/targets
+
+# Sign-off output of each level
+TILE_SIGNOFF ?= $(BUILD)/signoff/rqn_tile
+TOP_SIGNOFF  ?= $(BUILD)/signoff/warbler_rqn
+
+FLAT_MODES   = func shift
+FLAT_CORNERS = SS FF
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Pick the placed stage that estimates start from, before routing
+FLAT_STAGE ?= 4_cts
+
+.PHONY: targets targets-placed targets-cases flat-timing flat-timing-placed check-skew check-skew-placed check-slvt check-slvt-placed check-ir
+
+# Run every check, so that one miss does not hide the others
+targets:
+	@status=0; for target in flat-timing check-skew check-slvt check-ir; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+targets-placed:
+	@status=0; for target in flat-timing-placed check-skew-placed check-slvt-placed; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; exit $$status
+
+# Time each mode and corner in a session of its own. Each target sets the
+# netlists and parasitics, with CORNER standing for the corner.
+define flat_sessions
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  session=$(FLAT_OUT)/$${mode}_$$corner; rm -rf $$session; mkdir -p $$session; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_DIR=$(CURDIR)/$$session \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  FLAT_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
+	  FLAT_SDC=constraints/warbler_rqn.$$mode.sdc \
+	    $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $$session.log | grep -E '^(flat:|PASS|FAIL|[0-9]+ passed)' || status=1; \
+	done; done; exit $$status
+endef
+
+# Time the final netlists with sign-off's parasitics
+flat-timing: FLAT_OUT = $(TARGETS_DIR)/flat
+flat-timing: FLAT_PARASITICS = extracted
+flat-timing: FLAT_TILE_NETLIST = $(TILE_SIGNOFF)/layout/final.v
+flat-timing: FLAT_TOP_NETLIST = $(TOP_SIGNOFF)/layout/final.v
+flat-timing: FLAT_TILE_SPEF = $(TILE_SIGNOFF)/parasitics/CORNER.spef
+flat-timing: FLAT_TOP_SPEF = $(TOP_SIGNOFF)/parasitics/CORNER.spef
+flat-timing:
+	$(flat_sessions)
+
+# Time the placed levels, with parasitics estimated from each level's DEF
+# in a session of its own
+FLAT_ESTIMATES = $(TARGETS_DIR)/flat_placed/estimate
+
+flat-timing-placed: FLAT_OUT = $(TARGETS_DIR)/flat_placed
+flat-timing-placed: FLAT_PARASITICS = estimated
+flat-timing-placed: FLAT_TILE_NETLIST = $(FLAT_ESTIMATES)/rqn_tile/rqn_tile.v
+flat-timing-placed: FLAT_TOP_NETLIST = $(FLAT_ESTIMATES)/warbler_rqn/warbler_rqn.v
+flat-timing-placed: FLAT_TILE_SPEF = $(FLAT_ESTIMATES)/rqn_tile/rqn_tile.spef
+flat-timing-placed: FLAT_TOP_SPEF = $(FLAT_ESTIMATES)/warbler_rqn/warbler_rqn.spef
+flat-timing-placed:
+	@mkdir -p $(FLAT_ESTIMATES)/rqn_tile $(FLAT_ESTIMATES)/warbler_rqn
+	FLAT_DIR=$(CURDIR)/$(FLAT_ESTIMATES)/rqn_tile FLAT_ESTIMATE_DEF=$(BUILD)/rqn_tile/$(FLAT_STAGE).def \
+	  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_ESTIMATES)/rqn_tile.log | grep '^flat:'
+	FLAT_DIR=$(CURDIR)/$(FLAT_ESTIMATES)/warbler_rqn FLAT_ESTIMATE_DEF=$(BUILD)/warbler_rqn/$(FLAT_STAGE).def \
+	  FLAT_ESTIMATE_LEF=$(BUILD)/rqn_tile/views/rqn_tile.lef \
+	  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_ESTIMATES)/warbler_rqn.log | grep '^flat:'
+	$(flat_sessions)
+
+# Check the skew over every register of the die
+check-skew:
+	$(PYTHON) scripts/check_skew.py $(foreach session,$(FLAT_SESSIONS),$(TARGETS_DIR)/flat/$(session)/clock_arrivals.tsv)
+
+check-skew-placed:
+	$(PYTHON) scripts/check_skew.py $(foreach session,$(FLAT_SESSIONS),$(TARGETS_DIR)/flat_placed/$(session)/clock_arrivals.tsv)
+
+# Check the SLVT share of each level and of the die
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py --tile $(TILE_SIGNOFF)/layout/final.v --top $(TOP_SIGNOFF)/layout/final.v
+
+check-slvt-placed:
+	$(PYTHON) scripts/check_slvt.py --tile $(BUILD)/rqn_tile/$(FLAT_STAGE).v --top $(BUILD)/warbler_rqn/$(FLAT_STAGE).v
+
+# Check the IR drop of both levels at 1.25 times the workload power
+check-ir:
+	$(PYTHON) scripts/ir_hierarchy.py --tile-dir $(TILE_SIGNOFF) --top-dir $(TOP_SIGNOFF) \
+	  --limits signoff/warbler_rqn.limits.toml --picture-dir $(TARGETS_DIR)/ir
+
+# Run each check on small cases, broken ones included
+targets-cases:
+	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)"

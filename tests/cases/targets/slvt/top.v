@@ -1,0 +1,25 @@
+module warbler_rqn (clk, vg_0_valid);
+  input clk;
+  output vg_0_valid;
+  wire n1, n2, n3;
+  rqn_tile u_tile_0 (.clk(clk));
+  rqn_tile u_tile_1 (.clk(clk));
+  rqn_tile u_tile_2 (.clk(clk));
+  rqn_tile u_tile_3 (.clk(clk));
+  rqn_tile u_tile_4 (.clk(clk));
+  rqn_tile u_tile_5 (.clk(clk));
+  rqn_tile u_tile_6 (.clk(clk));
+  rqn_tile u_tile_7 (.clk(clk));
+  fakeregfile_64x64 \u_vault_group_0.u_sram_low.u_macro  (.rclk(clk), .wclk(clk));
+  fakeregfile_64x64 \u_vault_group_0.u_sram_high.u_macro  (.rclk(clk), .wclk(clk));
+  DFFHQNx1_ASAP7_75t_R \u_vault_group_0.u_output_stage.valid$_DFF_P_  (.CLK(clk), .D(n3), .QN(n1));
+  INVx1_ASAP7_75t_R _201_ (.A(n1), .Y(vg_0_valid));
+  BUFx2_ASAP7_75t_SL _202_ (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R _203_ (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_L rebuffer4 (.A(n2));
+  BUFx2_ASAP7_75t_R hold5 (.A(n2));
+  INVx1_ASAP7_75t_SL _206_ (.A(n3));
+  BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk));
+  BUFx4_ASAP7_75t_R clkbuf_1_0_clk (.A(clk));
+  TIEHIx1_ASAP7_75t_R tie10 ();
+endmodule
