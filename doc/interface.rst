@@ -228,6 +228,9 @@ control.
   ``vg_<v>_ready`` are both 1.
 * Once ``vg_<v>_valid`` is 1, it stays 1 and ``vg_<v>_flit`` stays unchanged
   until the flit is transferred.
+* While ``vg_<v>_valid`` is 0, ``vg_<v>_flit`` holds the last flit
+  transferred on the output. Before the first transfer after a core reset,
+  its value is not specified.
 * ``vg_<v>_ready`` may change in any cycle and may stay 0 for any number of
   cycles. No flit is lost while it is 0.
 * With ``vg_<v>_ready`` held at 1, the output can transfer a flit in every
