@@ -563,15 +563,16 @@ any order.
        by round robin, also while the output is stalled. The order between
        inputs is free
    * - Stored flits of several links are next in sequence at one vault group
-     - One is released each cycle by round robin over the links, with the
-       pointer moving past the released link. The order between links is
-       free
-   * - An arriving flit that is next in sequence (the bypass) and a stored
-       flit of another link that is next in sequence
-     - The stored flit is released first. The arriving flit is released in
-       its own cycle only when no stored flit is next in sequence, and
-       otherwise from the buffer in a later cycle. One link never has both.
-       The order between links is free
+     - The order between links is free. Each link's flits leave in sequence.
+       The design releases one flit a cycle by round robin over the links,
+       but that order is not promised at the ports
+   * - An arriving flit that is next in sequence and a stored flit of
+       another link that is next in sequence
+     - The order between the two links is free, and each link's flits leave
+       in sequence. The design releases the stored flit first and the
+       arriving one in a later cycle, but that priority is not promised at
+       the ports. One link never has both an arriving and a stored flit
+       next in sequence
    * - One reorder entry
      - It is never claimed by two flits, because a link has at most 4
        requests outstanding at a vault group. A flit that is not bypassed is
@@ -720,12 +721,12 @@ In the table, p = 0 or 1, r = 1 to 7 and v = 0 to 7.
      - south
      - Pass-through output, one cycle after the input
 
-The links between tiles and from the tiles to the merges use the same rule
-as the link ports. A valid is 1 for one cycle with each flit, and each cycle
-in which a credit is 1 returns one credit. After a core reset, each
-``xo_<r>`` may send up to the middle-switch limit and each ``mo_<v>`` two
-flits (``MERGE_DEPTH``) before any credit returns, and a link may have up to the reorder limit
-of requests outstanding at each vault group.
+The links between tiles and from the tiles to the merges use the same rule as
+the link ports. A valid is 1 for one cycle with each flit, and each cycle in
+which a credit is 1 returns one credit. After a core reset, each ``xo_<r>``
+may send up to the middle-switch limit and each ``mo_<v>`` two flits
+(``MERGE_DEPTH``) before any credit returns, and a link may have up to the
+reorder limit of requests outstanding at each vault group.
 
 Vault group v returns bit 2t+p of its 16 release credits on ``rc_<v>[p]`` of
 tile t. Column 0 of the pass-through bus runs from ``pt_0_in`` through tiles

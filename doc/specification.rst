@@ -366,8 +366,18 @@ sends until the count has fallen below it.
 
 The clamp of the reorder limit is needed for correctness, not only for
 legality. A limit above the 4 entries of a link would let a link claim an
-entry that still holds its own earlier flit, and the protocol model found
-exactly that failure (see Protocol models).
+entry that still holds its own earlier flit. The release model fails in
+exactly that way when a link may have one request more outstanding than it
+has entries (see Protocol models).
+
+The limits are clamped twice. The core clamps them as it captures them from
+the mailbox, and each tile clamps ``cfg_mid_credits`` and ``cfg_rob_credits``
+again before its stage 1 and ingresses use them. The tile does this so that
+it is safe as a hardened block on its own, whatever drives its ports. In the
+top the tile only ever receives clamped values, so its branches that clamp a
+value above the maximum cannot be reached from the top's ports. Coverage
+lists them, and they are the only lines and branches of the RTL that the
+testbench does not reach.
 
 Ordering and the reorder buffer
 ===============================
@@ -406,11 +416,11 @@ choice:
 A flit that is released counts its link's expected number up and sends one
 reorder credit, through a register, back to its source tile. A merged flit
 that is not bypassed stays in its entry and is ready from the next cycle. A
-link never has a bypass flit and a ready entry at once, because the flit
-that it expects is either arriving or stored. The valid bit of a bypassed flit is cleared one cycle after the
-bypass, which keeps the bypass decision off the valid table. Its link has
-moved past that entry by then, and the entry is not claimed again until four
-more flits of the link have left.
+link never has a bypass flit and a ready entry at once, because the flit that
+it expects is either arriving or stored. The valid bit of a bypassed flit is
+cleared one cycle after the bypass, which keeps the bypass decision off the
+valid table. Its link has moved past that entry by then, and the entry is not
+claimed again until four more flits of the link have left.
 
 The read address and read enable come from registered state alone (the
 valid bits, the expected numbers and the round-robin pointer), so the SRAM
@@ -469,17 +479,9 @@ the expected numbers, the valid bits, the round-robin pointer, the release
 credits and the clock-gate enables of the release and output registers, but
 not the SRAM read address or enable.
 
-The release Murphi model checked the rule R + O + S - T <= 1, where R is a
-release register that holds a bypass flit or an SRAM read in flight and S is
-a separate skid buffer of one entry, with the release chosen by round robin
-over the links and the bypass flit counted as its link's candidate, and with
-a bypassed flit never written to the buffer. For stored flits the RTL's rule
-counts the same places, with the release register as the skid buffer. The
-RTL differs from the model in four ways: the stored flit goes first, every
-merged flit is written and a bypassed one is cleared a cycle late, the read
-is started before the release is decided, and the bypass has the stricter
-rule above. The model has therefore not checked the release logic as built
-(see Weaknesses and open items).
+The release Murphi model copies this logic cycle by cycle, with the rule
+above, the late clear of a bypassed entry and the read that starts before
+the release is decided (see Protocol models).
 
 The valid bit of an entry can be set again only after its reorder credit has
 gone round through the release credit register, the ``rc_`` register, a new
@@ -582,11 +584,11 @@ The ingress registers leave reset at edge 5, counted from the first edge at
 which the synchronizer samples ``rst_n`` high (see Core reset). The wait
 counter reaches 32 at edge 36, the credit flop rises at edge 37 at the
 earliest, and the sender first samples the pulse at edge 38. Edge 1 is never
-earlier than the first edge after ``rst_n`` rises, so a sender at the limit
-of the rule gets all six credits with six edges of margin. The tile
-registers ``cfg_valid`` once before the ingress uses it, which can only delay
-the first credit. The 32-cycle wait also covers one more mailbox round trip after the first
-transfer, so configuration written while the core was in reset is in use
+earlier than the first edge after ``rst_n`` rises, so a sender at the limit of
+the rule gets all six credits with six edges of margin. The tile registers
+``cfg_valid`` once before the ingress uses it, which can only delay the first
+credit. The 32-cycle wait also covers one more mailbox round trip after the
+first transfer, so configuration written while the core was in reset is in use
 before the first request enters (see Configuration mailbox).
 
 Clocks, resets and modes
@@ -836,16 +838,16 @@ core copy therefore follows every write without any request from you, one
 transfer about every 14 ns (the 11.3 ns round trip and one ``hclk`` cycle to
 start the next).
 
-The holding register has no reset and changes only when a transfer starts,
-so it is stable while the core samples it. The core clamps the two limits as
-it captures them, so its copy is always legal, and the tiles apply the same
-clamp to what they receive. The core copy reaches the tiles on the ``cfg_``
-ports, and each tile registers it once. The hash uses the seed from that
-register. The path steering table and the clamped limits are registered once
-more, so they follow one edge later. Every tile therefore takes a new seed at
-one edge, and a new path mask and new limits together one edge after it.
-A request that leaves an ingress in that one cycle uses the new seed with the
-old mask, which changes only its path.
+The holding register has no reset and changes only when a transfer starts, so
+it is stable while the core samples it. The core clamps the two limits as it
+captures them, so its copy is always legal, and the tiles apply the same clamp
+to what they receive (see Credit limits). The core copy reaches the tiles on
+the ``cfg_`` ports, and each tile registers it once. The hash uses the seed
+from that register. The path steering table and the clamped limits are
+registered once more, so they follow one edge later. Every tile therefore
+takes a new seed at one edge, and a new path mask and new limits together one
+edge after it. A request that leaves an ingress in that one cycle uses the new
+seed with the old mask, which changes only its path.
 
 An AHB reset sets the request toggle back to 0. When the core's acknowledge
 is 1 at that point, the core sees a new request and captures the holding
@@ -974,18 +976,23 @@ die edge beside their own tile, and those of the top's own chains, with
    * - ``scan_in[39]``, ``scan_out[39]``
      - The top's ``hclk`` chain
 
-The chains are stitched after placement. The tile's trial synthesis at depth
-4 has 6,560 flops, so a tile chain holds 1,640. The trial synthesis of the
-top's RTL has 16,840 flops of its own. Nearly all of them are on ``clk``, so
-each of the seven ``clk`` chains holds about 2,400 flops and shifts in about
-24 us at 100 MHz. The top was kept at eight chains of its own when the merge
-inputs grew, at the cost of longer chains.
+The chains are stitched after placement. On the placed netlists the scan
+shift simulation finds four chains of 1,640 flops in each tile, seven top
+chains of about 2,384 flops on ``clk`` and one of 151 on ``hclk``, and shifts
+a pattern through all 40. A ``clk`` chain of the top is about 45% longer
+than a tile chain, so a shift pattern takes 2,384 cycles (about 24 us at
+100 MHz) where the tile chains alone would need 1,640. The top was kept at
+eight chains of its own when the merge inputs grew, so that the die keeps 40
+scan ports, and this imbalance is left open.
 
 A tile-chain port at the south end of the spine missed its functional budget
 of half the core period by about 200 ps on the wire of about 500 um to the
 northern tiles (see the top's trial record), so these ports sit beside their
-tiles. The floorplan check (``scripts/check_floorplan.py``) fails a placement
-in which any of the 64 ports is not beside its tile.
+tiles. The chip around the die must then route its scan wires to 64 ports
+spread along both long edges instead of to one group at the south end, which
+is the cost of meeting the budget. The floorplan check
+(``scripts/check_floorplan.py``) fails a placement in which any of the 64
+ports is not beside its tile.
 
 Floorplan
 =========
@@ -1159,7 +1166,7 @@ the top's map at each tile. The SRAM power figures in every IR result are
 estimates.
 
 The peak workload's activity rises with its throughput. The two-entry merge
-inputs raised the cycle model's rate at depth 3 from 6.86 to 7.35 requests a
+inputs raised the cycle model's rate at depth 3 from 6.85 to 7.34 requests a
 cycle, about 7%, so the peak-workload power is expected to rise by about as
 much over an estimate made for single-entry merge inputs. The power for the
 IR maps comes from the testbench's workload run on the design as built.
@@ -1265,6 +1272,12 @@ The table shows what they leave inside the design before OCV.
      -
      -
 
+Both modes hold ``scan_en`` and ``test_mode`` constant by case analysis, at 0
+in ``func`` and at 1 in ``shift``. A transition of ``scan_en`` between shift
+and capture is therefore not timed. The requirements name only the functional
+and scan-shift modes, so no capture mode is constrained, and this is left
+open.
+
 Every crossing between ``clk`` and ``hclk`` is bounded by a ``set_max_delay``
 of one core period (943 ps) with ``-ignore_clock_latency``, and has a false
 path for hold.
@@ -1330,10 +1343,10 @@ Throughput), and trial placements of the tile gave these counts:
      - Cycle model (requests a cycle)
    * - 2
      - 20,644
-     - 7.224
+     - 7.228
    * - 3
      - 21,696
-     - 7.346
+     - 7.342
    * - 4
      - 23,693
      - 7.396
@@ -1355,8 +1368,8 @@ always ready. Each figure is the mean over seeds 1 to 5 of 20,000 cycles
 after 2,000 cycles of warm-up. The model starts the senders with their six
 credits, so the credit return after reset is not modelled.
 
-With merge input queues of two entries (``--merge-depth 2``) the model gives
-these figures, which a rerun reproduced exactly:
+You get the figures below with ``python3 model/rqn_cycle.py --merge-depth 2
+--cycles 20000``, and a rerun reproduced them exactly:
 
 .. list-table::
    :header-rows: 1
@@ -1371,42 +1384,48 @@ these figures, which a rerun reproduced exactly:
      - Loaded mean latency (cycles)
      - Reorder buffer peak
    * - 2
-     - 7.224
-     - 7.207
-     - 7.252
+     - 7.228
+     - 7.199
+     - 7.258
      - 6.5
      - 7
-     - 24.5
-     - 14
+     - 25.0
+     - 12
    * - 3
-     - 7.346
-     - 7.333
-     - 7.372
+     - 7.342
+     - 7.322
+     - 7.384
      - 7.0
      - 7
-     - 28.1
-     - 18
+     - 28.6
+     - 16
    * - 4
      - 7.396
-     - 7.373
-     - 7.428
+     - 7.379
+     - 7.419
      - 7.0
      - 7
-     - 31.0
-     - 17
+     - 31.5
+     - 22
 
 Every seed meets 7.0 at every depth, and the zero-load latency is 7 cycles on
 all 128 paths of links and vault groups. At depth 4, 46.2% of the ingress
-head cycles send, 28.9% wait for a middle-switch credit and 22.1% for a
-reorder credit.
+head cycles send, 28.2% wait for a middle-switch credit and 22.9% for a
+reorder credit. Over the eight outputs, a bypass is held back behind read
+data about 0.18 times a cycle.
+
+The testbench measures the design as built at depth 4. Its workload run
+delivers 7.422 requests a cycle over 5,000 cycles after 500 cycles of
+warm-up, and its latency run measures 7 cycles on each of the 128 link and
+vault-group pairs. Both figures are from sign-off's bench check.
 
 The merge inputs were first planned as single registers with one merge
-credit. The model then gave 6.552, 6.863 and 7.001 at depth 2, 3 and 4, short
-of 7.0 by 0.14 at the planned depth of 3, with two of five seeds below 7.0 at
-depth 4. The limiting loop was the one from the middle switch to the merge.
-Each tile could send only one flit every 4 cycles to each vault group, so a
-middle-switch FIFO whose head waited for a busy merge input blocked the
-traffic behind it.
+credit. With ``--merge-depth 1`` the model gives 6.548, 6.854 and 7.005 at
+depth 2, 3 and 4, short of 7.0 by 0.15 at the planned depth of 3, and with
+three of five seeds below 7.0 at depth 4. The limiting loop is the one from
+the middle switch to the merge. Each tile can send only one flit every 4
+cycles to each vault group, so a middle-switch FIFO whose head waits for a
+busy merge input blocks the traffic behind it.
 
 .. list-table::
    :header-rows: 1
@@ -1420,21 +1439,21 @@ traffic behind it.
    * - 2
      - 40.9%
      - 53.6%
-     - 1.5%
-     - 3.9%
+     - 1.7%
+     - 3.8%
    * - 3
-     - 42.9%
-     - 47.3%
-     - 6.2%
+     - 42.8%
+     - 47.0%
+     - 6.6%
      - 3.6%
    * - 4
      - 43.8%
-     - 38.5%
-     - 14.6%
-     - 3.2%
+     - 37.9%
+     - 15.1%
+     - 3.1%
 
 The table gives the share of ingress head cycles by outcome with single-entry
-merge inputs. On average 14.6, 19.6 and 22.3 of the 64 middle-switch FIFO
+merge inputs. On average 14.7, 19.5 and 22.3 of the 64 middle-switch FIFO
 heads waited for their merge credit at depth 2, 3 and 4, against 1.8, 2.4 and
 2.7 that lost the output round robin. Raising the buffer depth alone did not
 meet 7.0 with margin, so the merge inputs became queues of two entries, with
@@ -1445,31 +1464,30 @@ credit checks that count an arriving credit in the same cycle, stage-1
 requests only with both credits in hand, round-robin pointers that move past
 the granted requester at every grant, a merge that never waits for the
 output, and a reorder credit that can be used two cycles after its release.
-Its release differs from the RTL. The model picks the released flit by round
-robin over the links with the bypass flit as its link's candidate, uses the
-rule R + O + S - T <= 1 with a separate skid buffer, and writes no bypassed
-flit. The RTL releases a ready stored flit first and holds a bypass back
-while read data arrive behind a full output register (see Release and output
-path). The figures above are therefore for the model's release, and the
-testbench's workload run measures the built one.
+Its release is the one built, as given under Release and output path. A
+ready stored flit goes first, the bypass goes only when no entry is ready,
+the release register serves as the skid buffer, every merged flit is
+written, and a bypassed entry is cleared a cycle later.
 
 The model's self-test checks the 7-cycle latency on all 128 paths, delivery
 exactly once, order and sequence for each link and vault group, and the
-range of every counter, FIFO, skid buffer and reorder entry, under full load
-and under limits of 1, random ready and one output held off for 2,000 cycles.
-It fails on a reorder limit one above 4 and on the release rule
-R + O + S - T <= 2. It runs with single-entry merge inputs only.
+range of every counter, FIFO, release register and reorder entry. It runs
+under full load, under limits of 1, with random ready and with one output
+held off for 2,000 cycles. It uses the merge depth that ``--merge-depth``
+gives, and ``make model`` runs it with two entries. It passes with one entry
+and with two. It fails on a stored release that does not count the read in
+flight, where read data land on a full release register, and on a release
+that leaves out the late clear of a bypassed entry, where an entry is claimed
+twice. With its clamp of the reorder limit removed, a run at a limit of 5
+stops at a flit that passes as the next in sequence although it is not.
 
 Protocol models
 ===============
 
 Two Murphi models check the ordering protocol at the smallest size at which
-requests collide, and both pass. ``make model`` runs them outside CI with
-rumur, its C compiled with -O2 -mcx16, on 4 threads with a limit of 300 s
-each, and fails on a time-out, a missing tool or any error. Both were written
-before the merge inputs became queues of two entries and before the release
-priority was settled, and neither has been changed since. A rerun of both
-on the current files explored the same numbers of states, in 39 s and 33 s.
+requests collide, and both pass with no error. ``make model`` runs them
+outside CI with rumur, its C compiled with -O2 -mcx16, on 4 threads with a
+limit of 300 s each, and fails on a time-out, a missing tool or any error.
 
 .. list-table::
    :header-rows: 1
@@ -1481,61 +1499,74 @@ on the current files explored the same numbers of states, in 39 s and 33 s.
      - States
      - Time
    * - Credit and sequence protocol (``model/murphi/credit_protocol.m``)
-     - 2 links of one tile, 2 middle switches with FIFOs of 2 entries, 1
-       vault group, 2 reorder entries and credits for each link, sequence
-       numbers modulo 4
+     - 2 links of one tile, 2 middle switches with FIFOs of 2 entries,
+       merge input queues of 2 entries with 2 merge credits at each
+       middle-switch output, 1 vault group, 2 reorder entries and credits
+       for each link, sequence numbers modulo 4
      - Messages, where any message that a state does not expect is an error
-     - 3,143,168
-     - 38 s
+     - 6,005,888
+     - about 2 min
    * - Release pipeline (``model/murphi/release_pipeline.m``)
-     - 2 links, 2 entries for each link, sequence numbers modulo 4, SRAM
-       read of one cycle, release register, output register, skid buffer of
-       one entry, ``vg_<v>_ready`` free in every cycle
-     - Cycle by cycle, with the valid table and the bypass
-     - 410,848
-     - 30 s
+     - The release logic, release register, output register and SRAM read
+       of one vault group as built, signal by signal. 2 links, 2 entries
+       for each link, a reorder limit of 2, sequence numbers modulo 4.
+       ``vg_<v>_ready``, the flit that the merge takes and the sends of the
+       ingress are free in every cycle
+     - Cycle by cycle, one rule firing for each clock edge
+     - 24,704
+     - about 2 s
 
-The models check that a merged flit always finds its entry free, that the
-released flit is the one stored, the order of each link at the release and
-at the output, that no unexpected message arrives (a credit with nothing
-outstanding, a flit into a full FIFO or register, a second merge credit),
-that the skid buffer never overflows, that no SRAM read falls on the edge
-that writes the same entry, and that every flit can drain from every
-reachable state, which rules out deadlock.
+The credit model checks that a merged flit always finds its entry free, that
+no entry is claimed twice, that a stored entry holds the flit that its link
+expects and the payload that was sent, the order of each link at the
+release, that the merge credits of each output add up to its queue depth, and
+that no unexpected message arrives (a credit with nothing outstanding, a flit
+into a full FIFO or merge queue, a merge credit at a switch that holds all of
+them). The release model checks the order of each link at the ``vg_`` port
+with no loss or repeat, that each SRAM read returns the expected flit, that
+no read falls on the edge that writes the same entry, that the release
+register is never overwritten while it holds a flit and never holds one
+while read data arrive, that a link never has a bypass flit and a ready entry
+at once, and that no entry is claimed while it is valid or while the late
+clear of its bypassed flit is pending. Both check that every flit can drain
+from every reachable state, which rules out deadlock. The release model also
+has nine covers for stall and bypass patterns, such as read data that land
+on an output stalled for a second cycle and a bypass held back while read
+data arrive behind a leaving flit, and every one of them is reached.
 
-Both models were cut down to finish within 5 minutes. Fuller versions passed
-once: the protocol model with a free payload bit on each flit and limit
-changes at run time (30,421,248 states in 9 minutes), and the release model
-with a generation bit on each flit (9,694,592 states in 14 minutes). Neither
-model covers the link sender, the ingress FIFO and the link credits, the core
-and AHB resets, the configuration mailbox, more than one vault group or two
-links, the sequence wrap at 64, the SRAM metadata or the counters. Those are
-left to the testbench.
+The models leave out these parts:
 
-Of the two-entry merge inputs, the models cover this much:
+* The credit model is cut down to run within 5 minutes. Its payload is a
+  generation bit that flips each time a link's sequence wraps, not a free
+  bit, and the credit limits are fixed at their maximum, because a lower
+  limit only removes sends that the model already leaves optional. It has
+  no link ports, ingress FIFOs or link credits, no core reset and no other
+  vault group. It explores every order at the stage-1 and merge round
+  robins instead of modelling them, and a message can arrive at any later
+  step instead of after the registers of its loop. Its release is a
+  message step in which an in-sequence merged flit leaves at once or waits
+  in its entry, and the cycle of the late valid-bit clear is left to the
+  release model. The design's 4 entries for each link, 64 sequence values
+  and ``MID_BUFFER_DEPTH`` of 4 are scaled to 2 entries, 4 values and a
+  depth of 2.
+* The release model has no merge input queues and no merge round robin. The
+  merge can deliver any flit in flight, in any order, or none, so its result
+  holds for any depth of merge queue. A flit can reach the merge in the cycle
+  after it is sent, earlier than the design allows. The SRAM metadata, the
+  counters and the core reset are left out. The design's 16 links, 4 entries
+  for each link, reorder limit of 4 and 64 sequence values are scaled to 2
+  links, 2 entries, a limit of 2 and 4 values. Its release logic keeps only
+  the low bit of each expected number, as the RTL keeps two.
 
-* The release model starts at the merge output, which it treats as a free
-  input that can deliver any flit in flight in any order. The depth of the
-  merge queues does not enter it, and its results hold for any depth.
-* The protocol model has a merge input of one entry and one merge credit, and
-  it reports a second merge credit in flight as an error. It was not run with
-  two entries. Its check that a merged flit always finds its entry free rests
-  on the reorder credits of the ingress, which bound the flits of a link in
-  flight to its four entries however many of them wait in the merge. The
-  two-entry queue and the merge credit counter are left to the testbench.
-* The protocol model releases a stored flit or the bypass flit in any order,
-  so it also covers the order that the RTL fixes, a ready stored flit first.
-  It never writes a bypassed flit, and the RTL writes every merged flit.
+Neither model covers the AHB side, the configuration mailbox, the sequence
+wrap at 64 or more than one vault group. Those are left to the testbench.
 
-The release model checked the output path with the rule and structure
-described under Release and output path, which differ from the RTL. It has
-not checked the RTL's release logic.
-
-No counterexample was found against the rules that the models state. The
-rules for the output path and the reorder limit were chosen from variants
-that the models rejected, and each of those counterexamples is a testbench
-case. Under the RTL's rule the flit that failed in the first two variants
-waits in its entry until the output path has room.
+The rules for the output path and the reorder limit were checked against
+variants that break them. Each variant below is a one-line change of the
+release model, run outside ``make model``, and the model rejects each. Every
+such counterexample is a testbench case, and under the built rule the flit
+that fails in the first two waits in its entry until the output path has
+room.
 
 .. list-table::
    :header-rows: 1
@@ -1544,42 +1575,42 @@ waits in its entry until the output path has room.
    * - Variant
      - Failure found
      - Testbench case
-   * - Release allowed whenever the skid buffer is empty
-     - With ready low, three flits reach the merge in consecutive cycles and
-       are bypassed, and the third lands on a full skid buffer
-     - With the network idle and ``vg_<v>_ready`` low, link 0 sends three
-       requests to vault group v in consecutive cycles, with addresses that
-       hash to three different middle switches. Ready stays low for 10
-       cycles and then rises. Sequence numbers 0, 1 and 2 leave in order,
-       none is lost, and the flit stays stable while valid is 1 and ready
-       is 0
-   * - Release allowed while R + O + S - T <= 2
-     - The same with four flits from two links
-     - The same with four requests from two links
-   * - Reorder limit of 3 with 2 entries for each link (both models)
-     - A stored entry holds another flit of the same link, or is claimed
-       twice
-     - CREDIT_LIMITS is written with a reorder limit of 7, which is used as
-       4. Only link 0 sends, all to vault group v, with ready low for 200
-       cycles. ROB_PEAK v then reads 4 and LINK_COUNT 0 reads 12 (2 in the
-       output and release registers, 4 stored in the reorder buffer and 6 in
-       the ingress FIFO). When ready rises, every request leaves in order
+   * - A stored flit is released while O + B - T <= 1, leaving out the read
+       in flight
+     - With ``vg_<v>_ready`` low, read data land while the release register
+       still holds a bypassed flit
+     - ``release_model_cases``: with ``vg_<v>_ready`` low, link 0 sends
+       three requests to one vault group through three middle switches,
+       then links 0 and 9 send four. Ready stays low for 10 cycles after
+       the output turns valid, then rises. Every request leaves in order,
+       none is lost, and the flit stays stable while valid is 1 and ready is
+       0
+   * - A bypass is released under its rule with B left out, so while
+       O + D <= 1, or T = 1 and D = 0
+     - A bypass flit overwrites the release register during a stall
+     - ``release_model_cases`` as above, and ``review17_release_priority``
+   * - A link may have one request more outstanding than it has entries
+     - An entry is claimed again while the late clear of its bypassed flit
+       is pending
+     - ``release_model_cases``: CREDIT_LIMITS is written with a reorder
+       limit of 7, which is used as 4. Only link 0 sends, all to vault
+       group 3, with ready low for 200 cycles. Link 0 has then sent 12
+       requests (2 in the output path, 4 stored in the reorder buffer and 6
+       in the ingress FIFO), ROB_PEAK 3 reads 4, and when ready rises every
+       request leaves in order
 
-The models also point at three more testbench cases:
+The models also point at these testbench cases:
 
-* A stored entry of one link is releasable in the cycle in which an
-  in-sequence flit of another link arrives. Both leave, in order.
-* ``vg_<v>_ready`` is toggled at random under full load. Nothing is lost and
-  the order is kept.
-* One output is held off for 2,000 cycles under full load. Its reorder buffer
-  fills to 64, the other outputs keep delivering at a lower rate, and all
-  traffic drains in order once ready rises.
-
-The RTL's release adds one case that the models never saw. A stored flit is
-released while the output register is full and ready is 1, and in the next
-cycle an in-sequence flit of another link reaches the merge while no entry is
-ready. The bypass waits, the flit is released from its entry in the cycle
-after, and each link's order is kept.
+* ``review17_release_priority``: four requests of one link wait at a stalled
+  output, two in the output path and two stored. Ready then rises, and an
+  in-sequence request of another link reaches the merge in each of ten
+  cycles around the release of the stored ones. Each link stays in order.
+* ``backpressure_random_stalls``: under traffic, ready stalls or toggles at
+  random on every output, and one output is held off for 400 cycles.
+  Nothing is lost and the order is kept.
+* The cycle model's self-test holds one output off for 2,000 cycles under
+  full load. Its reorder buffer fills to 64, the other outputs keep
+  delivering, and all traffic drains in order once ready rises.
 
 Verification
 ============
@@ -1587,35 +1618,57 @@ Verification
 A Python reference model predicts the delivered set of requests and the
 order for each link and vault group from the testbench's trace, and the
 cycle model measures throughput against buffer depth. The ordering protocol
-is checked with the Murphi models above. The
-top-level testbench is written from this specification and the interface
-document. Its workload run offers load on all 16 links in every cycle with
-uniform random addresses and payloads that invert each cycle, toggles the
-pass-through bus every cycle and prints ``FIGURE throughput_rpc``, which
-fails the run below 7.0 (6.5 at depth 2). A separate run prints
-``FIGURE zero_load_latency_cycles``, the worst zero-load latency over every
-link and vault group, which fails the run above 9. Both runs must also pass
-on the final netlist.
+is checked with the Murphi models above. The top-level testbench is written
+from this specification and the interface document. Its workload run offers
+load on all 16 links in every cycle with uniform random addresses and
+payloads that invert each cycle, toggles the pass-through bus every cycle
+and prints ``FIGURE throughput_rpc``, which fails the run below 7.0 (6.5 at
+depth 2). A separate run prints ``FIGURE zero_load_latency_cycles``, the
+worst zero-load latency over every link and vault group, which fails the run
+above 9. Both runs must also pass on the final netlist.
+
+On the RTL, sign-off's bench check passes all twelve runs of the testbench,
+with 7.422 requests a cycle and 7 cycles of zero-load latency. Its coverage
+and mutant checks, on the same runs, gave these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Check
+     - Result
+     - Not reached or not caught
+   * - Line coverage
+     - 99.2% (467 of 471)
+     - The tile's clamps of a limit above its maximum (see Credit limits)
+   * - Branch coverage
+     - 98.8% (165 of 167)
+     - The same two clamps
+   * - Mutants over all modules
+     - 28 of 30 caught, and one more proved equivalent
+     - Bit 24 of the VG_COUNT read data stuck at 0, which only a count past
+       2^24 would show, and one bit of the arrival stamp stored in SRAM B,
+       which no port shows
+   * - Mutants in control logic
+     - 20 of 20 caught
+     -
+
+No final netlist exists yet, so the runs on it have not been made.
 
 Weaknesses and open items
 =========================
 
 These points are known and not yet closed.
 
-* The release Murphi model checked the rule R + O + S - T <= 1 with a
-  separate skid buffer, round robin between stored and bypass flits and no
-  write of bypassed flits. The RTL releases a ready stored flit first, uses
-  the release register as the skid buffer, writes every merged flit, starts
-  the read before the release is decided and holds a bypass back while read
-  data arrive behind a full output register. The model did not check the
-  rule as built, and only the testbench covers it.
-* The protocol model was not run with merge input queues of two entries or
-  with the merge credit counter of 0 to 2.
-* The cycle model's figures are for its own release rule, not the RTL's, and
-  its self-test runs only with single-entry merge inputs. The throughput of
-  the built design is first measured by the testbench's workload run.
 * The RTL has no assertion that a link never has a bypass flit and a ready
-  entry at once, which the models advise.
+  entry at once. The release model and the cycle model both check it.
+* The two mutants that survive are left open. A count of 2^24 takes about
+  17 million transfers at one output, far beyond the testbench's time, and
+  the arrival metadata never reaches a port.
+* The top's seven ``clk`` chains are about 45% longer than the tile chains
+  (see Scan).
+* A transition of ``scan_en`` between shift and capture is not timed (see
+  Top boundary).
 * The top's own logic synthesizes to 34,357 to 45,641 cells, above the
   plan's 17,000 and the revised 28,000, though within the size check's
   51,000. The two syntheses differ by 5,183 registers, and the reason has not
