@@ -522,7 +522,7 @@ def main():
     parser.add_argument("--warmup", type=int, default=2000)
     parser.add_argument("--cycles", type=int, default=10000)
     parser.add_argument("--rob-limit", type=int, default=ROB_CREDITS_MAX)
-    parser.add_argument("--merge-depth", type=int, default=1)
+    parser.add_argument("--merge-depth", type=int, default=2)
     arguments = parser.parse_args()
 
     try:
