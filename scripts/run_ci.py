@@ -7,13 +7,13 @@ import sys
 import time
 
 STEPS = [
-    ("top lock, design and bench",
-     "signoff run signoff/warbler_rqn.toml --only lock,design,bench --out build/ci/top_function"),
+    ("top lock, design, bench, mutants and coverage",
+     "signoff run signoff/warbler_rqn.toml --only lock,design,bench,mutants,coverage --out build/ci/top_function"),
     ("tile lock and design",
      "signoff run signoff/rqn_tile.toml --only lock,design --out build/ci/tile_function"),
     ("reference and cycle models", "make model-check"),
     ("four-state reset simulation", "make check-xprop"),
-    ("scan and reset check cases", "make check-scan-cases check-xprop-cases"),
+    ("scan, reset and target check cases", "make check-scan-cases check-xprop-cases targets-cases"),
     ("floorplan check cases", "python3 tests/cases/floorplan/run_cases.py"),
     ("tile through global placement", "make ci-tile"),
     ("tile netlist equal to the RTL", "make equiv-tile"),
@@ -21,7 +21,7 @@ STEPS = [
      "python3 scripts/check_floorplan.py rqn_tile --def build/rqn_tile/3_1_place_gp.def"),
     ("tile early sign-off",
      "signoff run signoff/rqn_tile.toml --early build/rqn_tile/3_1_place_gp.def --out build/ci/tile_early"),
-    ("tile views for the top", "make views-tile"),
+    ("tile views for the top, from placement", "make views-tile VIEW_STAGE_rqn_tile=3_place"),
     ("top synthesis", "make synth-top"),
     ("top early sign-off",
      "signoff run signoff/warbler_rqn.toml --early build/warbler_rqn/1_synth.v --out build/ci/top_early"),

@@ -4,7 +4,8 @@ design = "designs/rqn_tile.json"
 
 [files]
 synth = "build/rqn_tile/1_synth.v"
-def = "build/rqn_tile/3_place.def"
+def = "build/rqn_tile/6_final.def"
+gds = "build/rqn_tile/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -44,3 +45,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Middle-switch output v carries only requests to vault group v, so the
+# vault-group field flit[32:30] of mo_<v>_flit always holds v
+[[allow]]
+what = "constant_output"
+names = ["mo_*_flit[30]", "mo_*_flit[31]", "mo_*_flit[32]"]
+reason = "flit[32:30] is the vault group, which equals the output's own number v"
+
+# The ingress stamps the source link and sequence number into flit[19:10],
+# which the link sender leaves zero. The tile's reset comes through the top's
+# synchronizer, which holds the test bypass, so the tile reads no test_mode.
+[[allow]]
+what = "unread_input"
+names = [
+  "lnk_0_flit[10]", "lnk_0_flit[11]", "lnk_0_flit[12]", "lnk_0_flit[13]", "lnk_0_flit[14]",
+  "lnk_0_flit[15]", "lnk_0_flit[16]", "lnk_0_flit[17]", "lnk_0_flit[18]", "lnk_0_flit[19]",
+  "lnk_1_flit[10]", "lnk_1_flit[11]", "lnk_1_flit[12]", "lnk_1_flit[13]", "lnk_1_flit[14]",
+  "lnk_1_flit[15]", "lnk_1_flit[16]", "lnk_1_flit[17]", "lnk_1_flit[18]", "lnk_1_flit[19]",
+  "test_mode",
+]
+reason = "flit[19:10] is overwritten at the ingress, and test_mode acts only in the top's reset synchronizer"

@@ -7,8 +7,22 @@ set platform_dir $::env(PLATFORM_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Defaults that a block's settings may override
+set timing_corners {SS FF}
+set hold_margin 0
+set repair_hold_before_route 1
+set setup_margin 0
+set route_layer_adjustments {}
+set clock_wire_layers {}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+set extra_gds {}
+set gds_allow_empty {}
+
 # Block settings
 source $flow_root/flow/$block/setup.tcl
+if {![info exists layout_dont_use_cells]} {
+  set layout_dont_use_cells $dont_use_cells
+}
 
 # Kit views for one corner (SS, TT or FF)
 proc liberty_files {corner} {
@@ -52,6 +66,20 @@ proc lef_files {} {
   return [concat $files $extra_lef]
 }
 
+# Cell layouts for the GDS merge
+proc gds_files {} {
+  global platform_dir threshold_flavours hard_blocks build_dir extra_gds
+  set files {}
+  foreach flavour $threshold_flavours {
+    set tag [dict get {RVT R LVT L SLVT SL} $flavour]
+    lappend files $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+  }
+  foreach hard $hard_blocks {
+    lappend files [file dirname $build_dir]/$hard/6_final.gds
+  }
+  return [concat $files $extra_gds]
+}
+
 # Cell name suffix of the first flavour, which gives flops, taps and clock buffers
 proc cell_suffix {} {
   global threshold_flavours
@@ -66,13 +94,22 @@ proc hook {name} {
   }
 }
 
-# Design and constraints of one corner and mode
-proc read_design_libraries {corner} {
-  global dont_use_cells
-  foreach path [liberty_files $corner] {
-    read_liberty $path
+# Libraries of one corner, or of several corners timed together
+proc read_design_libraries {corners} {
+  global layout_dont_use_cells
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach path [liberty_files $corner] {
+        read_liberty -corner $corner $path
+      }
+    }
+  } else {
+    foreach path [liberty_files $corners] {
+      read_liberty $path
+    }
   }
-  set_dont_use $dont_use_cells
+  set_dont_use $layout_dont_use_cells
 }
 
 proc read_constraints {mode} {
@@ -80,18 +117,45 @@ proc read_constraints {mode} {
   read_sdc $flow_root/[dict get $sdc_files $mode]
 }
 
-# Wire resistance and capacitance of the kit, for estimates
+# Wire resistance and capacitance of the kit, for estimates. The kit prices
+# clock wires at 51 ohm/um, so a block whose tree keeps to upper layers
+# names them instead.
 proc set_wire_values {} {
   source $::platform_dir/setRC.tcl
+  if {[llength $::clock_wire_layers]} {
+    set_wire_rc -clock -layers $::clock_wire_layers
+  }
 }
 
-proc load_stage {name corner mode} {
+# A stage from the clock tree on is timed with propagated clocks, and its
+# port budgets follow the mean arrival of the tree
+proc load_stage {name corners mode} {
   global build_dir
-  puts "flow: loading $name at $corner in $mode"
+  puts "flow: loading $name at $corners in $mode"
   read_db $build_dir/$name.odb
-  read_design_libraries $corner
-  read_constraints $mode
+  read_design_libraries $corners
   set_wire_values
+  set ::clock_tree_built [expr {[string index $name 0] >= 4}]
+  if {$::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_constraints $mode
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Let scan_en switch, so that repair times the shift paths and buffers the
+# enable. Its own paths at the core clock stay false, because it is static
+# in func mode and toggles only at the 10 ns shift clock.
+proc release_scan_enable {} {
+  unset_case_analysis [get_ports $::scan_enable]
+  set_false_path -from [get_ports $::scan_enable]
+}
+
+# Functional constraints as written, for reports and the saved stage
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports $::scan_enable]
 }
 
 # Database for the next stage, DEF and netlist for other tools

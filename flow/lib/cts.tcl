@@ -2,13 +2,9 @@
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
-load_stage 3_place SS func
+load_stage 3_place $timing_corners func
 hook cts
-
-# Release scan_en as in placement, so that hold repair sees the shift paths.
-# Its own core-clock paths stay false: it is static in func mode.
-unset_case_analysis [get_ports $scan_enable]
-set_false_path -from [get_ports $scan_enable]
+release_scan_enable
 
 # Tree settings of the block, then the tree
 set cts_options {}
@@ -17,23 +13,27 @@ source $flow_root/flow/$block/clock.tcl
 hook cts_options
 clock_tree_synthesis {*}$cts_options {*}$cts_tool_options
 set_propagated_clock [all_clocks]
+report_clock_skew -digits 1 > $report_dir/4_cts_tree.rpt
 
-# Port budgets now follow the mean arrival of the tree
+# Read the constraints again, so that port budgets follow the mean arrival
+# of the tree
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports $scan_enable]
-set_false_path -from [get_ports $scan_enable]
+release_scan_enable
 
-# Setup, then hold
+# Setup, then hold at every corner
 estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+if {$repair_hold_before_route} {
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-set_case_analysis 0 [get_ports $scan_enable]
+hold_scan_enable
 save_stage 4_cts
 report_stage 4_cts
 report_clock_skew -digits 1 > $report_dir/4_cts_skew.rpt

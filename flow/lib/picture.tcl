@@ -11,10 +11,16 @@ foreach path [liberty_files SS] {
 }
 
 # Registers and pins, without the power grid, the logic cells and the taps.
-# The libraries tell registers from logic.
+# The libraries tell registers from logic. A routed block shows its cells
+# under the M5 and M6 wiring, which holds the grid and the pass-through bus.
 set options {}
-set hidden {Layers/M1 Layers/M2 Layers/M5 Layers/M6 Tracks/Pref Tracks/Non\ Pref
-  Instances/StdCells/Combinational Instances/Physical/Welltap Instances/Physical/Endcap}
+if {[info exists ::env(PICTURE)] && $::env(PICTURE) eq "routed"} {
+  set hidden {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Tracks/Pref Tracks/Non\ Pref Instances/Physical/Fill\ cell
+    Instances/Physical/Welltap Instances/Physical/Endcap}
+} else {
+  set hidden {Layers/M1 Layers/M2 Layers/M5 Layers/M6 Tracks/Pref Tracks/Non\ Pref
+    Instances/StdCells/Combinational Instances/Physical/Welltap Instances/Physical/Endcap}
+}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }

@@ -9,7 +9,15 @@ file mkdir $view_dir
 
 read_db $build_dir/$stage.odb
 read_design_libraries $corner
+set_wire_values
 hook views
+
+# Wires of a routed stage come from its extraction, others are estimated
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Drop the boundary drivers from the functional constraints, because the
 # timing model would count the clock port's driver into every arc
@@ -22,16 +30,11 @@ puts $view_file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving
 close $view_file
 
 # Stages from 4_cts on have a clock tree and are timed with propagated clocks
-set tree_built [expr {[string index $stage 0] >= 4}]
-if {$tree_built} {
-  set ::clock_tree_built 1
-}
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $view_sdc
-set_wire_values
-if {$tree_built} {
+if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
 # Timing view of this corner
 write_timing_model -library_name ${block}_$corner $view_dir/${block}_$corner.lib

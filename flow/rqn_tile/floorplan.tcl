@@ -22,6 +22,19 @@ add_pdn_stripe -grid tile_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Peak-load straps
+# At peak load the pt_in buffers in the north rows and the pass-through flops
+# in the mid-height band, both under the bus and beside the middle switch,
+# toggle every cycle. Most of their drop lies in the single-cut via stacks
+# from M5 down to the M2 rails, and in the 4 um that the base M6 straps leave
+# at the north edge. So eight M5 pairs halfway between the base ones over the
+# bus double the via stacks there, and one more M6 pair runs along the north
+# edge.
+set core_height [expr {$die_height - 2 * $core_margin}]
+add_pdn_stripe -grid tile_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 8.4 -number_of_straps 8
+add_pdn_stripe -grid tile_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [expr {$core_height - 0.513 - 0.672}] \
+  -number_of_straps 1
 add_pdn_connect -grid tile_grid -layers {M1 M2}
 add_pdn_connect -grid tile_grid -layers {M2 M5}
 add_pdn_connect -grid tile_grid -layers {M5 M6}
@@ -203,3 +216,34 @@ foreach inst [$tile getInsts] {
   }
 }
 puts [format "floorplan: %d pass-through flops held between y = %.2f and %.2f um" $band_count $band_low $band_high]
+
+# Spine-edge credit registers
+# Every spine input is registered at the tile edge, but placement left the
+# reorder-credit registers of the ingress at the outer edge, 60 um from their
+# rc_ pins, which cost 27 ps of setup at SS. A strip along the spine edge
+# holds the credit and valid registers of the spine ports. The output
+# registers of the first stage and the middle switch stay free, because a
+# strip of them overflowed global routing where the crossbar buses met it.
+set strip_width 6.0
+set edge_patterns {
+  u_stage1.credit_arrived* u_mid_switch.credit_arrived* g_link*.u_ingress.credit_arrived*
+  u_mid_switch.in_credit* u_mid_switch.g_input*.u_fifo.arrived*
+}
+set edge_region [odb::dbRegion_create $tile spine_edge_registers]
+$edge_region setRegionType INCLUSIVE
+odb::dbBox_create $edge_region [expr {round(($die_width - $core_margin - $strip_width) * $dbu)}] \
+  [expr {round($core_margin * $dbu)}] [expr {round(($die_width - $core_margin) * $dbu)}] \
+  [expr {round(($die_height - $core_margin) * $dbu)}]
+set edge_group [odb::dbGroup_create $edge_region spine_edge_registers]
+set edge_count 0
+foreach inst [$tile getInsts] {
+  set name [$inst getName]
+  foreach pattern $edge_patterns {
+    if {[string match $pattern $name]} {
+      $edge_group addInst $inst
+      incr edge_count
+      break
+    }
+  }
+}
+puts [format "floorplan: %d spine-edge credit registers held within %.1f um of the spine edge" $edge_count $strip_width]

@@ -10,6 +10,11 @@ set threshold_flavours {RVT LVT}
 # come only from the swap after the floorplan
 set dont_use_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
+# Layout steps may size the scan flops that the swap put in. The output
+# registers stayed SDFHx1 otherwise, and their clock to QN took 89 ps of the
+# 189 ps port budget.
+set layout_dont_use_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDFL*}
+
 set hard_blocks {}
 set extra_lef {}
 set extra_liberty {SS {} TT {} FF {}}
@@ -28,6 +33,9 @@ set core_margin 0.54
 set signal_layers M2-M6
 set clock_layers M4-M6
 
+# Clock wires are estimated on the layers of the tree, at 20 and 19 ohm/um
+set clock_wire_layers {M4 M5}
+
 # Placement
 set place_density 0.62
 
@@ -41,3 +49,9 @@ set scan_chains {
     {scan_in[3] scan_out[3]}
   }
 }
+
+# Repair
+# Hold slack kept in hand at SS and FF, for the 4 to 6 ps that flat timing
+# reads worse than the tile alone. More takes setup slack from the input
+# paths, whose setup and hold windows are only a few buffers wide.
+set hold_margin 5

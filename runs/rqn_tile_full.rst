@@ -1,0 +1,201 @@
+rqn_tile clock tree, route and sign-off
+=======================================
+
+The tile was taken from its placed database (middle-switch depth 4, 60.048 x
+119.88 um, 23,737 placed instances) through the clock tree, global and
+detailed routing, repair on extracted wires, fill, the GDS merge and the
+hand-off views, with ``make final-tile gds-tile views-tile``. Each stage runs
+in seconds at this size, and the whole flow from synthesis to GDS takes
+about three minutes on 8 threads, so every idea below was judged on a full
+route and on sign-off's own timing (``signoff run ... --only slack``), not on
+the estimates of the place-and-route tool. The tool messages behind the
+figures are kept in the tools folder, under logs. In the table of runs, the
+rows at ``4_cts`` give the tool's estimates and the rows at ``6_final``
+sign-off's slack at SS.
+
+The routed tile is drawn in ``rqn_tile_routed.png`` with its M5 and M6
+wiring over the cells. The pass-through band is the box at mid-height and the
+spine-edge credit strip the column at the east edge.
+
+.. image:: rqn_tile_routed.png
+   :width: 240
+
+Results
+-------
+
+The last whole sign-off ran on the layout that ``make final-tile`` builds
+now, with the peak-load straps.
+
+==================================  ==================================  ==============
+Figure                              Value                               Target
+==================================  ==================================  ==============
+Clock latency at SS                 176 to 201 ps, 111 buffers          none
+Clock skew (sign-off), port skew    33.5 ps, 20.3 ps at SS              30 ps, 47 ps
+Clock-pin slew at TT                46.7 ps                             60 ps
+Setup at SS (func)                  -23.9 ps, 728 endpoints, -3.83 ns   0
+Hold at SS, TT and FF               -0.5 ps at one endpoint             0
+Global route overflow               0                                   0
+Router and DRC deck violations      0 and 0                             0
+Workload power at TT                11.9 mW                             none
+Static IR drop, VDD and VSS         0.25% and 0.28%                     0.48%
+==================================  ==================================  ==============
+
+Clock tree
+----------
+
+The first tree at depth 4 followed the trial's settings: RVT buffers,
+clusters of 24 within 20 um, and the clock gates of the FIFO entries kept as
+single cells. It came out worse than at depth 3::
+
+    [INFO CTS-0901]  Latency 287.2 - 297.4 ps, skew 10.2 ps, largest slew at a register 37.3 ps
+    [WARNING CTS-0927] clk reaches a clock gate or divider 159.6 ps before its last register.
+
+Each of the 60 gates drives about 100 registers, so the tree below it was
+four levels deep, and the free branches were delayed to match it. The 5%
+derates on that latency take about a tenth of it from every port path, and
+the gates' enables lost 160 ps. Trials of the tree alone (each under a
+minute) settled the changes that now stand in ``flow/rqn_tile/clock.tcl``:
+LVT buffers, copies of the clock gates near their registers, clusters of 32
+within 30 um and a clock-pin slew of 60 ps at SS. The copies took the gates
+from 60 to about 520 and the tree from 1,038 buffers to 111.
+
+========================  ================  ==============  ===============
+Tree                      Latency at SS     Buffers         Gate early by
+========================  ================  ==============  ===============
+Trial settings, RVT       287 to 297 ps     1,038           160 ps
+LVT buffers               185 to 216 ps     867             130 ps
+LVT, gates copied         172 to 186 ps     127             84 ps
+========================  ================  ==============  ===============
+
+Wider or stronger buffers (BUFx16f and BUFx24 roots) and a slew of 40 ps did
+not lower the latency. Sign-off reads the early and the late arrival of a
+register about 20% of the latency apart (35 ps at SS, 18 ps at FF), which
+is the 5% derates and as much again from the libraries' minimum and maximum
+pin loads, so every port path loses about 35 ps at SS to the tree.
+
+The tree is built with the estimate of clock wires on M4 and M5 (20 and
+19 ohm/um) in place of the kit's 51 ohm/um, and the constraints are read
+again once it stands, so that the port budgets count from the register
+nearest the mean arrival. The routed stage reads them a third time on
+extracted wires, as sign-off does.
+
+Port paths
+----------
+
+The first route (sign-off on extracted wires) failed setup at SS by
+25.6 ps, and outputs by 2.6 ps::
+
+    fail setup/func/SS: -0.02562 ns, lnk_1_flit[32] to g_link[1].u_ingress.u_fifo.head_fast[2]$_DFFE_PP_/D; 201 of 13630 endpoints miss, by 1.114 ns in all
+    fail output_setup/func/SS: -0.002578 ns, u_mid_switch.g_output[5].held[87]$_DFF_P_/QN to mo_5_flit[90]
+
+Three causes were found and two fixed in the flow.
+
+* The scan flops were kept from sizing, because the synthesis setting that
+  bars them also held for the layout steps. Output registers stayed SDFHx1,
+  whose clock to QN took 89 ps of the 189 ps budget. The layout steps now
+  size them (``layout_dont_use_cells``), and no output path fails at SS.
+* The reorder-credit registers of the ingress were placed at the outer edge,
+  60 um from their ``rc_`` pins (27 ps of setup). A strip 6 um wide along the
+  spine edge now holds the 48 credit and valid registers of the spine ports.
+  A wider strip that also held the 1,512 output registers of the first stage
+  and the middle switch stopped global routing with 39% of the die over
+  capacity (GRT-0116), so those stay free.
+* The FIFO entries of the ingress and the middle switch are written straight
+  from the pins, as the plan states. Their window between setup at SS and
+  hold at FF is about 25 ps of delay at SS, and hold buffers added before
+  routing overshoot it. On one such path sign-off and OpenROAD both read
+  +24 ps of hold at FF where setup missed by 24.5 ps, with two hold buffers
+  where one served. This is the cause of what still fails.
+
+Hold was then repaired at different stages and margins. Each row is a whole
+route from the same placement, with sign-off's slack at SS.
+
+======================================  ==========  ==========  ==========
+Hold repair                             WNS (ps)    Endpoints   TNS (ns)
+======================================  ==========  ==========  ==========
+5 ps at CTS and global route, routed    -13.1       353         -1.08
+-20 ps before routing, 5 ps routed      -24.7       781         -4.46
+none before routing, 5 ps routed        hold -32 left by the tool
+0 ps at global route, 5 ps routed       -24.5       562         -3.84
+5 ps at global route only, routed       -34.6       757         -5.66
+3 ps everywhere                         -18.7       815         -4.37
+======================================  ==========  ==========  ==========
+
+The first row has no peak-load straps. With the straps the same settings
+give -23.9 ps, and with only the north M6 pair -17.7 ps, so runs that
+differ in one setting move by about 10 ps. Letting the routed repair spend
+any gain (``-all_gains``) changed nothing, and a setup margin of 10 ps at the
+routed stage made 1,023 endpoints fail. Hold is therefore repaired at 5 ps
+at every stage, and the setup miss stands in ``signoff/pending``.
+
+Peak-load IR drop
+-----------------
+
+The first whole sign-off read the static drop at workload power (11.7 mW)::
+
+    fail drop/VDD: 1.4106 % (at most 0.48), 9.87 mV at input3258 (30.429, 119.07)
+    fail drop/VSS: 1.1886 % (at most 0.48), 8.32 mV at hold9143 (30.429, 118.8)
+
+The map of that run has two hot areas, both under the pass-through bus and
+beside the middle switch, and about 1 mV elsewhere:
+
+* the north rows (9.9 mV), which hold the buffers of the 257 ``pt_in`` pins
+  that drive the bus 55 um down every cycle, 4 um from the last M6 strap;
+* the pass-through band at mid-height (4.9 mV), whose 257 flops toggle every
+  cycle among the middle switch's FIFO entries.
+
+Most of the drop lies in the single-cut via stacks from M5 down to the M2
+rails. Grid variants were solved on the placement of that run with its
+instance powers, by the place-and-route tool's own grid analysis, whose
+figures read about 1.28 times sign-off's.
+
+=======================================================  =========  =========
+Grid (own analysis)                                      VDD        VSS
+=======================================================  =========  =========
+Stock pairs every 5.4 um                                 1.81%      1.48%
+One more M6 pair along the north edge                    1.28%      0.93%
+Eight M5 pairs between the stock ones over the bus       0.86%      0.71%
+M6 pairs between the stock ones over the band            no change
+North M6 pair and eight M5 pairs over the bus            0.58%      0.42%
+=======================================================  =========  =========
+
+The last grid stands in ``flow/rqn_tile/floorplan.tcl``, and scaled to
+sign-off it is about 0.45% and 0.33%. The added M5 pairs take about 65 of the
+M5 tracks over the bus, and the bus still lands on every third free track.
+Straps cut to the north rows and the band alone left the via landings on
+M3 and M4 of the removed parts unconnected, which the grid check rejects,
+so they run the full height.
+
+Sign-off runs
+-------------
+
+==============================  ==============  ======================================
+Run                             Verdict         Failing checks
+==============================  ==============  ======================================
+First route, stock grid         FAIL            slack, ir, structure, record
+Final layout, with straps       FAIL            slack
+==============================  ==============  ======================================
+
+The final run passed 25 checks (DRC, LVS, routing, grid, IR, clocks, power,
+equivalence, bench and gate simulation among them) and wrote the tile's
+figures to ``runs/signoff.csv``. Its drop is 1.76 mV on VDD and 1.99 mV on
+VSS, both in the pass-through band, and the north rows are no longer the
+worst. The slack items stand in ``signoff/pending``, so the verdict becomes
+OPEN.
+
+Sign-off reads the skew of the whole tree as 33.5 ps, over the plan's 30 ps,
+while the tool built it at 24.6 ps. Port registers lie within 20 ps of the
+mean at every corner, against sign-off's 47 ps.
+
+The structure check listed 24 constant outputs (``mo_<v>_flit[32:30]``, the
+vault group, which equals v at output v) and 21 unread inputs
+(``lnk_<p>_flit[19:10]``, which the ingress overwrites, and ``test_mode``,
+which acts only in the top's reset synchronizer). Both are now listed under
+``[[allow]]`` with their reasons.
+
+Not checked
+-----------
+
+Flat timing across the hierarchy, the scan shift simulation and the IR drop
+at the top with the tile's drop added were not run here. The timing views
+were written from the routed database but not read back at the top.

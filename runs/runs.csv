@@ -1,0 +1,12 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
+rqn_tile_trial_rtl0,rqn_tile,3_place,-13.6,-44.2,,not routed,not run,3562,
+rqn_tile_trial,rqn_tile,3_place,0.0,0.0,12.2,not routed,not run,3607,21696
+rqn_tile_cts_first,rqn_tile,4_cts,-23.2,-9424.9,-8.5,not routed,not run,3826,23686
+warbler_rqn_trial,warbler_rqn,3_place,0.0,0.0,,not routed,not run,16094,150536
+warbler_rqn_trial,warbler_rqn,3_2_route_trial,-27.4,-117.3,,0,not run,16094,150536
+rqn_tile_cts_depth4,rqn_tile,4_cts,-45.1,-49564.1,1.0,not routed,not run,4316,26002
+rqn_tile_cts_lvt_clones,rqn_tile,4_cts,-30.3,-10215.6,0.8,not routed,not run,4409,26526
+rqn_tile_route_first,rqn_tile,6_final,-25.6,-1114.0,0.3,0,0,4399,25382
+rqn_tile_route_edge_strip,rqn_tile,5_1_grt,,,,GRT-0116 (39% of die over capacity),not run,,
+rqn_tile_route_sized_flops,rqn_tile,6_final,-13.1,-1079.0,-0.4,0,not run,,
+rqn_tile_full,rqn_tile,6_final,-23.9,-3833.0,-0.5,0,0,4421,25564
