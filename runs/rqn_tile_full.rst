@@ -115,7 +115,7 @@ Hold repair                             WNS (ps)    Endpoints   TNS (ns)
 ======================================  ==========  ==========  ==========
 5 ps at CTS and global route, routed    -13.1       353         -1.08
 -20 ps before routing, 5 ps routed      -24.7       781         -4.46
-none before routing, 5 ps routed        hold -32 left by the tool
+none before routing, 5 ps routed        hold -32    not read    not read
 0 ps at global route, 5 ps routed       -24.5       562         -3.84
 5 ps at global route only, routed       -34.6       757         -5.66
 3 ps everywhere                         -18.7       815         -4.37
@@ -192,6 +192,34 @@ vault group, which equals v at output v) and 21 unread inputs
 (``lnk_<p>_flit[19:10]``, which the ingress overwrites, and ``test_mode``,
 which acts only in the top's reset synchronizer). Both are now listed under
 ``[[allow]]`` with their reasons.
+
+Larger link budget
+------------------
+
+The failing endpoints are the ingress FIFO entries behind the link pins. A
+trial in a scratch copy gave the link inputs 343 ps inside the tile (input
+delay 600 ps in place of 754 ps), on the reasoning that the link ports come
+straight from the die edge under the top's 470 ps budget. The tile was
+rebuilt from synthesis to its views and timed by ``signoff run --only
+slack``:
+
+==========================  ==================  ==================
+Figure                      Link budget 189 ps  Link budget 343 ps
+==========================  ==================  ==================
+Setup WNS, func, SS         -23.9 ps            -17.0 ps
+Failing endpoints           728                 710
+Worst endpoint              lnk_1_flit[46]      mi_1_flit[50]
+Hold WNS, SS                -0.5 ps             -0.5 ps
+==========================  ==================  ==================
+
+The miss moved to the middle-switch FIFO entries behind the ``mi_`` pins,
+which are written straight from the pins in the same way. The cause is
+therefore common to every FIFO written from a port: with a minimum input
+delay of 0 ps, hold repair pads each such path, and the padding takes the
+setup window. The change was not kept. The next attempt is a minimum input
+delay for the tile's ports that come from a register in another tile
+(the sender's clock-to-output and its shortest wire), proved by flat timing
+across the hierarchy, or useful skew on the FIFO entries' clock branches.
 
 Not checked
 -----------

@@ -10,3 +10,4 @@ rqn_tile_route_first,rqn_tile,6_final,-25.6,-1114.0,0.3,0,0,4399,25382
 rqn_tile_route_edge_strip,rqn_tile,5_1_grt,,,,GRT-0116 (39% of die over capacity),not run,,
 rqn_tile_route_sized_flops,rqn_tile,6_final,-13.1,-1079.0,-0.4,0,not run,,
 rqn_tile_full,rqn_tile,6_final,-23.9,-3833.0,-0.5,0,0,4421,25564
+rqn_tile_link_budget_trial,rqn_tile,6_final,-17.0,-3168.0,-0.5,0,not run,,
