@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
-load_stage 3_place SS func
+load_stage 3_3_place SS func
 hook route_trial
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers

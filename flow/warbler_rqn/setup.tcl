@@ -26,6 +26,7 @@ set sdc_files {
 # Instance names: the tile index, and the vault group and half of each SRAM
 set tile_name_pattern {^u_tile_([0-7])$}
 set sram_name_pattern {u_vault_group_([0-7])\.u_sram_(low|high)\.}
+set sram_clock_pin_names {rclk wclk}
 
 # Floorplan
 # Tiles stand in two columns of four around the spine, with a strip of rows
@@ -96,8 +97,43 @@ set tap_distance 25.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Long wires
+# Each link keeps its layers from the floorplan to global routing, and
+# estimates price it by them. The router takes it free of them. Links between tiles take M5 to M7, and those within one column
+# that cross the middle of the die take M7 over the tiles. The spine's M5
+# and M7 tracks can't carry every link across its middle, so the links into
+# the vault groups and the configuration keep M3 as well.
+set tile_link_layers M5-M7
+set column_link_layers M7
+set group_link_layers M3-M7
+set group_link_pins {mo_* rc_* cfg_* rst_sync_n}
+
+# Link repeaters
+# The router takes the links free of their layer ranges, mostly on M3, so
+# they are repeated every 100 um: at 180 um, 642 tile input pins ended
+# over the 320 ps slew limit (664 ps at worst) on the routed top, and at
+# 100 um 12 did. The tile's output buffer can't drive such a length
+# either, so a tile output gets a repeater at its pin unless its loads are
+# within a few microns. Nets that fan out to several tiles start at a
+# strong buffer.
+set repeated_link_pins {xo_* mi_* mo_* rc_* cfg_* rst_sync_n}
+set link_repeater_cell BUFx4f_ASAP7_75t_L
+set link_root_cell BUFx12f_ASAP7_75t_L
+set link_repeater_spacing 100.0
+set link_lead_reach 20.0
+
 # Placement
 set place_density 0.35
+
+# Repair
+# Slack kept in hand at SS for setup and at SS and FF for hold, for the
+# difference between estimates and extracted wires. Without the setup
+# margin one link port missed by 0.2 ps at sign-off.
+set setup_margin 5
+set hold_margin 8
+
+# GDS merge. The kit's SRAM view has no layout.
+set gds_allow_empty [list $sram_cell]
 
 # Scan, by clock: chains 32 to 38 of the core clock and 39 of the AHB clock
 set scan_enable scan_en

@@ -1,0 +1,26 @@
+# warbler_rqn detailed route
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+load_stage 5_3_grt $timing_corners func
+hook detail_route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route on the tracks, then check the rules and the antenna ratios
+detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $report_dir/5_4_route_antennas.rpt]
+puts "flow: $antenna_count antenna violations after detailed routing"
+
+# Read the constraints again on extracted wires, so that the port budgets
+# count from the register nearest the mean arrival of the routed tree
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_4_route.spef
+read_spef $build_dir/5_4_route.spef
+read_constraints func
+release_scan_enable
+
+# Setup and hold on extracted wires, where the tool repairs them
+hook routed_repair
+
+hold_scan_enable
+save_stage 5_4_route

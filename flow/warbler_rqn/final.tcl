@@ -1,0 +1,39 @@
+# warbler_rqn fill, extraction and final views
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+load_stage 5_4_route $timing_corners func
+hook final
+
+# Fill every gap in the rows, then tie the new cells to the supplies. The
+# spine's rows are four fifths empty, and the narrow fillers alone took
+# 2.2 million instances, so the wide decaps go first.
+set fill_cells [concat [lmap width {10 6 4 2 1} { string cat DECAPx $width _ASAP7_75t_ [cell_suffix] }] $fill_cells]
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Database and DEF go ahead of extraction, which drops the router's patches
+save_stage 6_1_final
+
+# Views and layouts that the GDS merge reads with the DEF
+set listing [open $build_dir/6_1_final.layouts w]
+foreach path [lef_files] {
+  puts $listing "lef $path"
+}
+foreach path [gds_files] {
+  puts $listing "gds $path"
+}
+foreach pattern $gds_allow_empty {
+  puts $listing "empty $pattern"
+}
+close $listing
+
+# Timing of the functional mode on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_1_final.spef
+read_spef $build_dir/6_1_final.spef
+read_constraints func
+report_stage 6_1_final
+report_clock_skew -digits 1 > $report_dir/6_1_final_skew.rpt
+report_clock_latency -include_internal_latency -digits 1 >> $report_dir/6_1_final_skew.rpt
