@@ -11,3 +11,9 @@ rqn_tile_route_edge_strip,rqn_tile,5_1_grt,,,,GRT-0116 (39% of die over capacity
 rqn_tile_route_sized_flops,rqn_tile,6_final,-13.1,-1079.0,-0.4,0,not run,,
 rqn_tile_full,rqn_tile,6_final,-23.9,-3833.0,-0.5,0,0,4421,25564
 rqn_tile_link_budget_trial,rqn_tile,6_final,-17.0,-3168.0,-0.5,0,not run,,
+warbler_rqn_link_layers,warbler_rqn,3_place,0.0,0.0,,not routed,not run,,157209
+warbler_rqn_repeaters,warbler_rqn,3_3_place,0.0,0.0,34.4,not routed,not run,16043,110963
+warbler_rqn_route_layers,warbler_rqn,5_4_route,-367.1,-115338.9,5.6,12,822263,16327,126306
+warbler_rqn_full,warbler_rqn,6_1_final,-0.2,-0.2,9.7,0,0,16626,122299
+warbler_rqn_layout2,warbler_rqn,6_1_final,-0.1,-0.1,8.2,0,0,19251,147522
+warbler_rqn_layout3,warbler_rqn,6_1_final,0.0,0.0,8.1,0,0,17962,135591

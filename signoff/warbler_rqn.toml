@@ -2,9 +2,13 @@
 include = "signoff/warbler_rqn.limits.toml"
 design = "designs/warbler_rqn.json"
 
+# A large top: every tool gets twice its usual time
+patience = 2
+
 [files]
 synth = "build/warbler_rqn/1_synth.v"
-def = "build/warbler_rqn/3_place.def"
+def = "build/warbler_rqn/6_1_final.def"
+gds = "build/warbler_rqn/6_1_final.gds"
 
 # Modes, functional first
 [[mode]]
@@ -20,10 +24,13 @@ sdc = ["constraints/warbler_rqn.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# The routed tile, with the run of its own sign-off on the same GDS and RTL
 [[macro]]
 name = "rqn_tile"
 lef = "build/rqn_tile/views/rqn_tile.lef"
+gds = "build/rqn_tile/6_final.gds"
 lib = { SS = "build/rqn_tile/views/rqn_tile_SS.lib", TT = "build/rqn_tile/views/rqn_tile_TT.lib", FF = "build/rqn_tile/views/rqn_tile_FF.lib" }
+report = "build/signoff/rqn_tile_full/report.json"
 
 # Scan is stitched after placement
 [[inserted]]
@@ -32,13 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in at the floorplan and the top chains stitched after placement"
 
-# Clock-domain crossings and the asynchronous reset
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "test_mode bypasses the reset synchronizer, so that scan controls the core reset; rst_n is held while the chains shift"
+# The slave takes NONSEQ and SEQ transfers alike and ignores IDLE and BUSY,
+# so only ahb_htrans[1] decides
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave that needs no burst information reads htrans[1] alone"
 
+# Clock-domain crossings and the asynchronous reset
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -73,427 +81,462 @@ reason = "counter value, loaded before the acknowledge rises and taken on hclk a
 # Bump feed points, from the floorplan by flow/warbler_rqn/power_sources.py
 [power]
 sources.VDD = [
-  ["M9", 27.283, 29.020],
-  ["M9", 27.283, 32.220],
-  ["M9", 27.283, 35.420],
-  ["M9", 27.283, 38.620],
-  ["M9", 27.283, 41.820],
-  ["M9", 27.283, 109.020],
-  ["M9", 27.283, 112.220],
-  ["M9", 27.283, 115.420],
-  ["M9", 27.283, 118.620],
-  ["M9", 27.283, 121.820],
-  ["M9", 27.283, 189.020],
-  ["M9", 27.283, 192.220],
-  ["M9", 27.283, 195.420],
-  ["M9", 27.283, 198.620],
-  ["M9", 27.283, 201.820],
-  ["M9", 27.283, 269.020],
-  ["M9", 27.283, 272.220],
-  ["M9", 27.283, 275.420],
-  ["M9", 27.283, 278.620],
-  ["M9", 27.283, 281.820],
-  ["M9", 27.283, 349.020],
-  ["M9", 27.283, 352.220],
-  ["M9", 27.283, 355.420],
-  ["M9", 27.283, 358.620],
-  ["M9", 27.283, 361.820],
-  ["M9", 27.283, 429.020],
-  ["M9", 27.283, 432.220],
-  ["M9", 27.283, 435.420],
-  ["M9", 27.283, 438.620],
-  ["M9", 27.283, 441.820],
-  ["M9", 67.283, 69.020],
-  ["M9", 67.283, 72.220],
-  ["M9", 67.283, 75.420],
-  ["M9", 67.283, 78.620],
-  ["M9", 67.283, 81.820],
-  ["M9", 67.283, 149.020],
-  ["M9", 67.283, 152.220],
-  ["M9", 67.283, 155.420],
-  ["M9", 67.283, 158.620],
-  ["M9", 67.283, 161.820],
-  ["M9", 67.283, 229.020],
-  ["M9", 67.283, 232.220],
-  ["M9", 67.283, 235.420],
-  ["M9", 67.283, 238.620],
-  ["M9", 67.283, 241.820],
-  ["M9", 67.283, 309.020],
-  ["M9", 67.283, 312.220],
-  ["M9", 67.283, 315.420],
-  ["M9", 67.283, 318.620],
-  ["M9", 67.283, 321.820],
-  ["M9", 67.283, 389.020],
-  ["M9", 67.283, 392.220],
-  ["M9", 67.283, 395.420],
-  ["M9", 67.283, 398.620],
-  ["M9", 67.283, 401.820],
-  ["M9", 67.283, 469.020],
-  ["M9", 67.283, 472.220],
-  ["M9", 67.283, 475.420],
-  ["M9", 67.283, 478.620],
-  ["M9", 67.283, 481.820],
-  ["M9", 107.283, 29.020],
-  ["M9", 107.283, 32.220],
-  ["M9", 107.283, 35.420],
-  ["M9", 107.283, 38.620],
-  ["M9", 107.283, 41.820],
-  ["M9", 107.283, 109.020],
-  ["M9", 107.283, 112.220],
-  ["M9", 107.283, 115.420],
-  ["M9", 107.283, 118.620],
-  ["M9", 107.283, 121.820],
-  ["M9", 107.283, 189.020],
-  ["M9", 107.283, 192.220],
-  ["M9", 107.283, 195.420],
-  ["M9", 107.283, 198.620],
-  ["M9", 107.283, 201.820],
-  ["M9", 107.283, 269.020],
-  ["M9", 107.283, 272.220],
-  ["M9", 107.283, 275.420],
-  ["M9", 107.283, 278.620],
-  ["M9", 107.283, 281.820],
-  ["M9", 107.283, 349.020],
-  ["M9", 107.283, 352.220],
-  ["M9", 107.283, 355.420],
-  ["M9", 107.283, 358.620],
-  ["M9", 107.283, 361.820],
-  ["M9", 107.283, 429.020],
-  ["M9", 107.283, 432.220],
-  ["M9", 107.283, 435.420],
-  ["M9", 107.283, 438.620],
-  ["M9", 107.283, 441.820],
-  ["M9", 147.283, 69.020],
-  ["M9", 147.283, 72.220],
-  ["M9", 147.283, 75.420],
-  ["M9", 147.283, 78.620],
-  ["M9", 147.283, 81.820],
-  ["M9", 147.283, 149.020],
-  ["M9", 147.283, 152.220],
-  ["M9", 147.283, 155.420],
-  ["M9", 147.283, 158.620],
-  ["M9", 147.283, 161.820],
-  ["M9", 147.283, 229.020],
-  ["M9", 147.283, 232.220],
-  ["M9", 147.283, 235.420],
-  ["M9", 147.283, 238.620],
-  ["M9", 147.283, 241.820],
-  ["M9", 147.283, 309.020],
-  ["M9", 147.283, 312.220],
-  ["M9", 147.283, 315.420],
-  ["M9", 147.283, 318.620],
-  ["M9", 147.283, 321.820],
-  ["M9", 147.283, 389.020],
-  ["M9", 147.283, 392.220],
-  ["M9", 147.283, 395.420],
-  ["M9", 147.283, 398.620],
-  ["M9", 147.283, 401.820],
-  ["M9", 147.283, 469.020],
-  ["M9", 147.283, 472.220],
-  ["M9", 147.283, 475.420],
-  ["M9", 147.283, 478.620],
-  ["M9", 147.283, 481.820],
-  ["M9", 187.283, 29.020],
-  ["M9", 187.283, 32.220],
-  ["M9", 187.283, 35.420],
-  ["M9", 187.283, 38.620],
-  ["M9", 187.283, 41.820],
-  ["M9", 187.283, 109.020],
-  ["M9", 187.283, 112.220],
-  ["M9", 187.283, 115.420],
-  ["M9", 187.283, 118.620],
-  ["M9", 187.283, 121.820],
-  ["M9", 187.283, 189.020],
-  ["M9", 187.283, 192.220],
-  ["M9", 187.283, 195.420],
-  ["M9", 187.283, 198.620],
-  ["M9", 187.283, 201.820],
-  ["M9", 187.283, 269.020],
-  ["M9", 187.283, 272.220],
-  ["M9", 187.283, 275.420],
-  ["M9", 187.283, 278.620],
-  ["M9", 187.283, 281.820],
-  ["M9", 187.283, 349.020],
-  ["M9", 187.283, 352.220],
-  ["M9", 187.283, 355.420],
-  ["M9", 187.283, 358.620],
-  ["M9", 187.283, 361.820],
-  ["M9", 187.283, 429.020],
-  ["M9", 187.283, 432.220],
-  ["M9", 187.283, 435.420],
-  ["M9", 187.283, 438.620],
-  ["M9", 187.283, 441.820],
-  ["M9", 227.283, 69.020],
-  ["M9", 227.283, 72.220],
-  ["M9", 227.283, 75.420],
-  ["M9", 227.283, 78.620],
-  ["M9", 227.283, 81.820],
-  ["M9", 227.283, 149.020],
-  ["M9", 227.283, 152.220],
-  ["M9", 227.283, 155.420],
-  ["M9", 227.283, 158.620],
-  ["M9", 227.283, 161.820],
-  ["M9", 227.283, 229.020],
-  ["M9", 227.283, 232.220],
-  ["M9", 227.283, 235.420],
-  ["M9", 227.283, 238.620],
-  ["M9", 227.283, 241.820],
-  ["M9", 227.283, 309.020],
-  ["M9", 227.283, 312.220],
-  ["M9", 227.283, 315.420],
-  ["M9", 227.283, 318.620],
-  ["M9", 227.283, 321.820],
-  ["M9", 227.283, 389.020],
-  ["M9", 227.283, 392.220],
-  ["M9", 227.283, 395.420],
-  ["M9", 227.283, 398.620],
-  ["M9", 227.283, 401.820],
-  ["M9", 227.283, 469.020],
-  ["M9", 227.283, 472.220],
-  ["M9", 227.283, 475.420],
-  ["M9", 227.283, 478.620],
-  ["M9", 227.283, 481.820],
-  ["M9", 267.283, 29.020],
-  ["M9", 267.283, 32.220],
-  ["M9", 267.283, 35.420],
-  ["M9", 267.283, 38.620],
-  ["M9", 267.283, 41.820],
-  ["M9", 267.283, 109.020],
-  ["M9", 267.283, 112.220],
-  ["M9", 267.283, 115.420],
-  ["M9", 267.283, 118.620],
-  ["M9", 267.283, 121.820],
-  ["M9", 267.283, 189.020],
-  ["M9", 267.283, 192.220],
-  ["M9", 267.283, 195.420],
-  ["M9", 267.283, 198.620],
-  ["M9", 267.283, 201.820],
-  ["M9", 267.283, 269.020],
-  ["M9", 267.283, 272.220],
-  ["M9", 267.283, 275.420],
-  ["M9", 267.283, 278.620],
-  ["M9", 267.283, 281.820],
-  ["M9", 267.283, 349.020],
-  ["M9", 267.283, 352.220],
-  ["M9", 267.283, 355.420],
-  ["M9", 267.283, 358.620],
-  ["M9", 267.283, 361.820],
-  ["M9", 267.283, 429.020],
-  ["M9", 267.283, 432.220],
-  ["M9", 267.283, 435.420],
-  ["M9", 267.283, 438.620],
-  ["M9", 267.283, 441.820],
+  ["M9", 30.307, 20.900],
+  ["M9", 30.307, 24.100],
+  ["M9", 30.307, 27.300],
+  ["M9", 30.307, 30.500],
+  ["M9", 30.307, 33.700],
+  ["M9", 30.307, 100.900],
+  ["M9", 30.307, 104.100],
+  ["M9", 30.307, 107.300],
+  ["M9", 30.307, 110.500],
+  ["M9", 30.307, 113.700],
+  ["M9", 30.307, 180.900],
+  ["M9", 30.307, 184.100],
+  ["M9", 30.307, 187.300],
+  ["M9", 30.307, 190.500],
+  ["M9", 30.307, 193.700],
+  ["M9", 30.307, 260.900],
+  ["M9", 30.307, 264.100],
+  ["M9", 30.307, 267.300],
+  ["M9", 30.307, 270.500],
+  ["M9", 30.307, 273.700],
+  ["M9", 30.307, 340.900],
+  ["M9", 30.307, 344.100],
+  ["M9", 30.307, 347.300],
+  ["M9", 30.307, 350.500],
+  ["M9", 30.307, 353.700],
+  ["M9", 30.307, 420.900],
+  ["M9", 30.307, 424.100],
+  ["M9", 30.307, 427.300],
+  ["M9", 30.307, 430.500],
+  ["M9", 30.307, 433.700],
+  ["M9", 30.307, 500.900],
+  ["M9", 30.307, 504.100],
+  ["M9", 30.307, 507.300],
+  ["M9", 30.307, 510.500],
+  ["M9", 30.307, 513.700],
+  ["M9", 70.307, 60.900],
+  ["M9", 70.307, 64.100],
+  ["M9", 70.307, 67.300],
+  ["M9", 70.307, 70.500],
+  ["M9", 70.307, 73.700],
+  ["M9", 70.307, 140.900],
+  ["M9", 70.307, 144.100],
+  ["M9", 70.307, 147.300],
+  ["M9", 70.307, 150.500],
+  ["M9", 70.307, 153.700],
+  ["M9", 70.307, 220.900],
+  ["M9", 70.307, 224.100],
+  ["M9", 70.307, 227.300],
+  ["M9", 70.307, 230.500],
+  ["M9", 70.307, 233.700],
+  ["M9", 70.307, 300.900],
+  ["M9", 70.307, 304.100],
+  ["M9", 70.307, 307.300],
+  ["M9", 70.307, 310.500],
+  ["M9", 70.307, 313.700],
+  ["M9", 70.307, 380.900],
+  ["M9", 70.307, 384.100],
+  ["M9", 70.307, 387.300],
+  ["M9", 70.307, 390.500],
+  ["M9", 70.307, 393.700],
+  ["M9", 70.307, 460.900],
+  ["M9", 70.307, 464.100],
+  ["M9", 70.307, 467.300],
+  ["M9", 70.307, 470.500],
+  ["M9", 70.307, 473.700],
+  ["M9", 110.307, 20.900],
+  ["M9", 110.307, 24.100],
+  ["M9", 110.307, 27.300],
+  ["M9", 110.307, 30.500],
+  ["M9", 110.307, 33.700],
+  ["M9", 110.307, 100.900],
+  ["M9", 110.307, 104.100],
+  ["M9", 110.307, 107.300],
+  ["M9", 110.307, 110.500],
+  ["M9", 110.307, 113.700],
+  ["M9", 110.307, 180.900],
+  ["M9", 110.307, 184.100],
+  ["M9", 110.307, 187.300],
+  ["M9", 110.307, 190.500],
+  ["M9", 110.307, 193.700],
+  ["M9", 110.307, 260.900],
+  ["M9", 110.307, 264.100],
+  ["M9", 110.307, 267.300],
+  ["M9", 110.307, 270.500],
+  ["M9", 110.307, 273.700],
+  ["M9", 110.307, 340.900],
+  ["M9", 110.307, 344.100],
+  ["M9", 110.307, 347.300],
+  ["M9", 110.307, 350.500],
+  ["M9", 110.307, 353.700],
+  ["M9", 110.307, 420.900],
+  ["M9", 110.307, 424.100],
+  ["M9", 110.307, 427.300],
+  ["M9", 110.307, 430.500],
+  ["M9", 110.307, 433.700],
+  ["M9", 110.307, 500.900],
+  ["M9", 110.307, 504.100],
+  ["M9", 110.307, 507.300],
+  ["M9", 110.307, 510.500],
+  ["M9", 110.307, 513.700],
+  ["M9", 150.307, 60.900],
+  ["M9", 150.307, 64.100],
+  ["M9", 150.307, 67.300],
+  ["M9", 150.307, 70.500],
+  ["M9", 150.307, 73.700],
+  ["M9", 150.307, 140.900],
+  ["M9", 150.307, 144.100],
+  ["M9", 150.307, 147.300],
+  ["M9", 150.307, 150.500],
+  ["M9", 150.307, 153.700],
+  ["M9", 150.307, 220.900],
+  ["M9", 150.307, 224.100],
+  ["M9", 150.307, 227.300],
+  ["M9", 150.307, 230.500],
+  ["M9", 150.307, 233.700],
+  ["M9", 150.307, 300.900],
+  ["M9", 150.307, 304.100],
+  ["M9", 150.307, 307.300],
+  ["M9", 150.307, 310.500],
+  ["M9", 150.307, 313.700],
+  ["M9", 150.307, 380.900],
+  ["M9", 150.307, 384.100],
+  ["M9", 150.307, 387.300],
+  ["M9", 150.307, 390.500],
+  ["M9", 150.307, 393.700],
+  ["M9", 150.307, 460.900],
+  ["M9", 150.307, 464.100],
+  ["M9", 150.307, 467.300],
+  ["M9", 150.307, 470.500],
+  ["M9", 150.307, 473.700],
+  ["M9", 190.307, 20.900],
+  ["M9", 190.307, 24.100],
+  ["M9", 190.307, 27.300],
+  ["M9", 190.307, 30.500],
+  ["M9", 190.307, 33.700],
+  ["M9", 190.307, 100.900],
+  ["M9", 190.307, 104.100],
+  ["M9", 190.307, 107.300],
+  ["M9", 190.307, 110.500],
+  ["M9", 190.307, 113.700],
+  ["M9", 190.307, 180.900],
+  ["M9", 190.307, 184.100],
+  ["M9", 190.307, 187.300],
+  ["M9", 190.307, 190.500],
+  ["M9", 190.307, 193.700],
+  ["M9", 190.307, 260.900],
+  ["M9", 190.307, 264.100],
+  ["M9", 190.307, 267.300],
+  ["M9", 190.307, 270.500],
+  ["M9", 190.307, 273.700],
+  ["M9", 190.307, 340.900],
+  ["M9", 190.307, 344.100],
+  ["M9", 190.307, 347.300],
+  ["M9", 190.307, 350.500],
+  ["M9", 190.307, 353.700],
+  ["M9", 190.307, 420.900],
+  ["M9", 190.307, 424.100],
+  ["M9", 190.307, 427.300],
+  ["M9", 190.307, 430.500],
+  ["M9", 190.307, 433.700],
+  ["M9", 190.307, 500.900],
+  ["M9", 190.307, 504.100],
+  ["M9", 190.307, 507.300],
+  ["M9", 190.307, 510.500],
+  ["M9", 190.307, 513.700],
+  ["M9", 230.307, 60.900],
+  ["M9", 230.307, 64.100],
+  ["M9", 230.307, 67.300],
+  ["M9", 230.307, 70.500],
+  ["M9", 230.307, 73.700],
+  ["M9", 230.307, 140.900],
+  ["M9", 230.307, 144.100],
+  ["M9", 230.307, 147.300],
+  ["M9", 230.307, 150.500],
+  ["M9", 230.307, 153.700],
+  ["M9", 230.307, 220.900],
+  ["M9", 230.307, 224.100],
+  ["M9", 230.307, 227.300],
+  ["M9", 230.307, 230.500],
+  ["M9", 230.307, 233.700],
+  ["M9", 230.307, 300.900],
+  ["M9", 230.307, 304.100],
+  ["M9", 230.307, 307.300],
+  ["M9", 230.307, 310.500],
+  ["M9", 230.307, 313.700],
+  ["M9", 230.307, 380.900],
+  ["M9", 230.307, 384.100],
+  ["M9", 230.307, 387.300],
+  ["M9", 230.307, 390.500],
+  ["M9", 230.307, 393.700],
+  ["M9", 230.307, 460.900],
+  ["M9", 230.307, 464.100],
+  ["M9", 230.307, 467.300],
+  ["M9", 230.307, 470.500],
+  ["M9", 230.307, 473.700],
+  ["M9", 270.307, 20.900],
+  ["M9", 270.307, 24.100],
+  ["M9", 270.307, 27.300],
+  ["M9", 270.307, 30.500],
+  ["M9", 270.307, 33.700],
+  ["M9", 270.307, 100.900],
+  ["M9", 270.307, 104.100],
+  ["M9", 270.307, 107.300],
+  ["M9", 270.307, 110.500],
+  ["M9", 270.307, 113.700],
+  ["M9", 270.307, 180.900],
+  ["M9", 270.307, 184.100],
+  ["M9", 270.307, 187.300],
+  ["M9", 270.307, 190.500],
+  ["M9", 270.307, 193.700],
+  ["M9", 270.307, 260.900],
+  ["M9", 270.307, 264.100],
+  ["M9", 270.307, 267.300],
+  ["M9", 270.307, 270.500],
+  ["M9", 270.307, 273.700],
+  ["M9", 270.307, 340.900],
+  ["M9", 270.307, 344.100],
+  ["M9", 270.307, 347.300],
+  ["M9", 270.307, 350.500],
+  ["M9", 270.307, 353.700],
+  ["M9", 270.307, 420.900],
+  ["M9", 270.307, 424.100],
+  ["M9", 270.307, 427.300],
+  ["M9", 270.307, 430.500],
+  ["M9", 270.307, 433.700],
+  ["M9", 270.307, 500.900],
+  ["M9", 270.307, 504.100],
+  ["M9", 270.307, 507.300],
+  ["M9", 270.307, 510.500],
+  ["M9", 270.307, 513.700],
 ]
 sources.VSS = [
-  ["M9", 31.283, 69.020],
-  ["M9", 31.283, 72.220],
-  ["M9", 31.283, 75.420],
-  ["M9", 31.283, 78.620],
-  ["M9", 31.283, 81.820],
-  ["M9", 31.283, 149.020],
-  ["M9", 31.283, 152.220],
-  ["M9", 31.283, 155.420],
-  ["M9", 31.283, 158.620],
-  ["M9", 31.283, 161.820],
-  ["M9", 31.283, 229.020],
-  ["M9", 31.283, 232.220],
-  ["M9", 31.283, 235.420],
-  ["M9", 31.283, 238.620],
-  ["M9", 31.283, 241.820],
-  ["M9", 31.283, 309.020],
-  ["M9", 31.283, 312.220],
-  ["M9", 31.283, 315.420],
-  ["M9", 31.283, 318.620],
-  ["M9", 31.283, 321.820],
-  ["M9", 31.283, 389.020],
-  ["M9", 31.283, 392.220],
-  ["M9", 31.283, 395.420],
-  ["M9", 31.283, 398.620],
-  ["M9", 31.283, 401.820],
-  ["M9", 31.283, 469.020],
-  ["M9", 31.283, 472.220],
-  ["M9", 31.283, 475.420],
-  ["M9", 31.283, 478.620],
-  ["M9", 31.283, 481.820],
-  ["M9", 71.283, 29.020],
-  ["M9", 71.283, 32.220],
-  ["M9", 71.283, 35.420],
-  ["M9", 71.283, 38.620],
-  ["M9", 71.283, 41.820],
-  ["M9", 71.283, 109.020],
-  ["M9", 71.283, 112.220],
-  ["M9", 71.283, 115.420],
-  ["M9", 71.283, 118.620],
-  ["M9", 71.283, 121.820],
-  ["M9", 71.283, 189.020],
-  ["M9", 71.283, 192.220],
-  ["M9", 71.283, 195.420],
-  ["M9", 71.283, 198.620],
-  ["M9", 71.283, 201.820],
-  ["M9", 71.283, 269.020],
-  ["M9", 71.283, 272.220],
-  ["M9", 71.283, 275.420],
-  ["M9", 71.283, 278.620],
-  ["M9", 71.283, 281.820],
-  ["M9", 71.283, 349.020],
-  ["M9", 71.283, 352.220],
-  ["M9", 71.283, 355.420],
-  ["M9", 71.283, 358.620],
-  ["M9", 71.283, 361.820],
-  ["M9", 71.283, 429.020],
-  ["M9", 71.283, 432.220],
-  ["M9", 71.283, 435.420],
-  ["M9", 71.283, 438.620],
-  ["M9", 71.283, 441.820],
-  ["M9", 111.283, 69.020],
-  ["M9", 111.283, 72.220],
-  ["M9", 111.283, 75.420],
-  ["M9", 111.283, 78.620],
-  ["M9", 111.283, 81.820],
-  ["M9", 111.283, 149.020],
-  ["M9", 111.283, 152.220],
-  ["M9", 111.283, 155.420],
-  ["M9", 111.283, 158.620],
-  ["M9", 111.283, 161.820],
-  ["M9", 111.283, 229.020],
-  ["M9", 111.283, 232.220],
-  ["M9", 111.283, 235.420],
-  ["M9", 111.283, 238.620],
-  ["M9", 111.283, 241.820],
-  ["M9", 111.283, 309.020],
-  ["M9", 111.283, 312.220],
-  ["M9", 111.283, 315.420],
-  ["M9", 111.283, 318.620],
-  ["M9", 111.283, 321.820],
-  ["M9", 111.283, 389.020],
-  ["M9", 111.283, 392.220],
-  ["M9", 111.283, 395.420],
-  ["M9", 111.283, 398.620],
-  ["M9", 111.283, 401.820],
-  ["M9", 111.283, 469.020],
-  ["M9", 111.283, 472.220],
-  ["M9", 111.283, 475.420],
-  ["M9", 111.283, 478.620],
-  ["M9", 111.283, 481.820],
-  ["M9", 151.283, 29.020],
-  ["M9", 151.283, 32.220],
-  ["M9", 151.283, 35.420],
-  ["M9", 151.283, 38.620],
-  ["M9", 151.283, 41.820],
-  ["M9", 151.283, 109.020],
-  ["M9", 151.283, 112.220],
-  ["M9", 151.283, 115.420],
-  ["M9", 151.283, 118.620],
-  ["M9", 151.283, 121.820],
-  ["M9", 151.283, 189.020],
-  ["M9", 151.283, 192.220],
-  ["M9", 151.283, 195.420],
-  ["M9", 151.283, 198.620],
-  ["M9", 151.283, 201.820],
-  ["M9", 151.283, 269.020],
-  ["M9", 151.283, 272.220],
-  ["M9", 151.283, 275.420],
-  ["M9", 151.283, 278.620],
-  ["M9", 151.283, 281.820],
-  ["M9", 151.283, 349.020],
-  ["M9", 151.283, 352.220],
-  ["M9", 151.283, 355.420],
-  ["M9", 151.283, 358.620],
-  ["M9", 151.283, 361.820],
-  ["M9", 151.283, 429.020],
-  ["M9", 151.283, 432.220],
-  ["M9", 151.283, 435.420],
-  ["M9", 151.283, 438.620],
-  ["M9", 151.283, 441.820],
-  ["M9", 191.283, 69.020],
-  ["M9", 191.283, 72.220],
-  ["M9", 191.283, 75.420],
-  ["M9", 191.283, 78.620],
-  ["M9", 191.283, 81.820],
-  ["M9", 191.283, 149.020],
-  ["M9", 191.283, 152.220],
-  ["M9", 191.283, 155.420],
-  ["M9", 191.283, 158.620],
-  ["M9", 191.283, 161.820],
-  ["M9", 191.283, 229.020],
-  ["M9", 191.283, 232.220],
-  ["M9", 191.283, 235.420],
-  ["M9", 191.283, 238.620],
-  ["M9", 191.283, 241.820],
-  ["M9", 191.283, 309.020],
-  ["M9", 191.283, 312.220],
-  ["M9", 191.283, 315.420],
-  ["M9", 191.283, 318.620],
-  ["M9", 191.283, 321.820],
-  ["M9", 191.283, 389.020],
-  ["M9", 191.283, 392.220],
-  ["M9", 191.283, 395.420],
-  ["M9", 191.283, 398.620],
-  ["M9", 191.283, 401.820],
-  ["M9", 191.283, 469.020],
-  ["M9", 191.283, 472.220],
-  ["M9", 191.283, 475.420],
-  ["M9", 191.283, 478.620],
-  ["M9", 191.283, 481.820],
-  ["M9", 231.283, 29.020],
-  ["M9", 231.283, 32.220],
-  ["M9", 231.283, 35.420],
-  ["M9", 231.283, 38.620],
-  ["M9", 231.283, 41.820],
-  ["M9", 231.283, 109.020],
-  ["M9", 231.283, 112.220],
-  ["M9", 231.283, 115.420],
-  ["M9", 231.283, 118.620],
-  ["M9", 231.283, 121.820],
-  ["M9", 231.283, 189.020],
-  ["M9", 231.283, 192.220],
-  ["M9", 231.283, 195.420],
-  ["M9", 231.283, 198.620],
-  ["M9", 231.283, 201.820],
-  ["M9", 231.283, 269.020],
-  ["M9", 231.283, 272.220],
-  ["M9", 231.283, 275.420],
-  ["M9", 231.283, 278.620],
-  ["M9", 231.283, 281.820],
-  ["M9", 231.283, 349.020],
-  ["M9", 231.283, 352.220],
-  ["M9", 231.283, 355.420],
-  ["M9", 231.283, 358.620],
-  ["M9", 231.283, 361.820],
-  ["M9", 231.283, 429.020],
-  ["M9", 231.283, 432.220],
-  ["M9", 231.283, 435.420],
-  ["M9", 231.283, 438.620],
-  ["M9", 231.283, 441.820],
-  ["M9", 271.283, 69.020],
-  ["M9", 271.283, 72.220],
-  ["M9", 271.283, 75.420],
-  ["M9", 271.283, 78.620],
-  ["M9", 271.283, 81.820],
-  ["M9", 271.283, 149.020],
-  ["M9", 271.283, 152.220],
-  ["M9", 271.283, 155.420],
-  ["M9", 271.283, 158.620],
-  ["M9", 271.283, 161.820],
-  ["M9", 271.283, 229.020],
-  ["M9", 271.283, 232.220],
-  ["M9", 271.283, 235.420],
-  ["M9", 271.283, 238.620],
-  ["M9", 271.283, 241.820],
-  ["M9", 271.283, 309.020],
-  ["M9", 271.283, 312.220],
-  ["M9", 271.283, 315.420],
-  ["M9", 271.283, 318.620],
-  ["M9", 271.283, 321.820],
-  ["M9", 271.283, 389.020],
-  ["M9", 271.283, 392.220],
-  ["M9", 271.283, 395.420],
-  ["M9", 271.283, 398.620],
-  ["M9", 271.283, 401.820],
-  ["M9", 271.283, 469.020],
-  ["M9", 271.283, 472.220],
-  ["M9", 271.283, 475.420],
-  ["M9", 271.283, 478.620],
-  ["M9", 271.283, 481.820],
+  ["M9", 34.307, 60.900],
+  ["M9", 34.307, 64.100],
+  ["M9", 34.307, 67.300],
+  ["M9", 34.307, 70.500],
+  ["M9", 34.307, 73.700],
+  ["M9", 34.307, 140.900],
+  ["M9", 34.307, 144.100],
+  ["M9", 34.307, 147.300],
+  ["M9", 34.307, 150.500],
+  ["M9", 34.307, 153.700],
+  ["M9", 34.307, 220.900],
+  ["M9", 34.307, 224.100],
+  ["M9", 34.307, 227.300],
+  ["M9", 34.307, 230.500],
+  ["M9", 34.307, 233.700],
+  ["M9", 34.307, 300.900],
+  ["M9", 34.307, 304.100],
+  ["M9", 34.307, 307.300],
+  ["M9", 34.307, 310.500],
+  ["M9", 34.307, 313.700],
+  ["M9", 34.307, 380.900],
+  ["M9", 34.307, 384.100],
+  ["M9", 34.307, 387.300],
+  ["M9", 34.307, 390.500],
+  ["M9", 34.307, 393.700],
+  ["M9", 34.307, 460.900],
+  ["M9", 34.307, 464.100],
+  ["M9", 34.307, 467.300],
+  ["M9", 34.307, 470.500],
+  ["M9", 34.307, 473.700],
+  ["M9", 74.307, 20.900],
+  ["M9", 74.307, 24.100],
+  ["M9", 74.307, 27.300],
+  ["M9", 74.307, 30.500],
+  ["M9", 74.307, 33.700],
+  ["M9", 74.307, 100.900],
+  ["M9", 74.307, 104.100],
+  ["M9", 74.307, 107.300],
+  ["M9", 74.307, 110.500],
+  ["M9", 74.307, 113.700],
+  ["M9", 74.307, 180.900],
+  ["M9", 74.307, 184.100],
+  ["M9", 74.307, 187.300],
+  ["M9", 74.307, 190.500],
+  ["M9", 74.307, 193.700],
+  ["M9", 74.307, 260.900],
+  ["M9", 74.307, 264.100],
+  ["M9", 74.307, 267.300],
+  ["M9", 74.307, 270.500],
+  ["M9", 74.307, 273.700],
+  ["M9", 74.307, 340.900],
+  ["M9", 74.307, 344.100],
+  ["M9", 74.307, 347.300],
+  ["M9", 74.307, 350.500],
+  ["M9", 74.307, 353.700],
+  ["M9", 74.307, 420.900],
+  ["M9", 74.307, 424.100],
+  ["M9", 74.307, 427.300],
+  ["M9", 74.307, 430.500],
+  ["M9", 74.307, 433.700],
+  ["M9", 74.307, 500.900],
+  ["M9", 74.307, 504.100],
+  ["M9", 74.307, 507.300],
+  ["M9", 74.307, 510.500],
+  ["M9", 74.307, 513.700],
+  ["M9", 114.307, 60.900],
+  ["M9", 114.307, 64.100],
+  ["M9", 114.307, 67.300],
+  ["M9", 114.307, 70.500],
+  ["M9", 114.307, 73.700],
+  ["M9", 114.307, 140.900],
+  ["M9", 114.307, 144.100],
+  ["M9", 114.307, 147.300],
+  ["M9", 114.307, 150.500],
+  ["M9", 114.307, 153.700],
+  ["M9", 114.307, 220.900],
+  ["M9", 114.307, 224.100],
+  ["M9", 114.307, 227.300],
+  ["M9", 114.307, 230.500],
+  ["M9", 114.307, 233.700],
+  ["M9", 114.307, 300.900],
+  ["M9", 114.307, 304.100],
+  ["M9", 114.307, 307.300],
+  ["M9", 114.307, 310.500],
+  ["M9", 114.307, 313.700],
+  ["M9", 114.307, 380.900],
+  ["M9", 114.307, 384.100],
+  ["M9", 114.307, 387.300],
+  ["M9", 114.307, 390.500],
+  ["M9", 114.307, 393.700],
+  ["M9", 114.307, 460.900],
+  ["M9", 114.307, 464.100],
+  ["M9", 114.307, 467.300],
+  ["M9", 114.307, 470.500],
+  ["M9", 114.307, 473.700],
+  ["M9", 154.307, 20.900],
+  ["M9", 154.307, 24.100],
+  ["M9", 154.307, 27.300],
+  ["M9", 154.307, 30.500],
+  ["M9", 154.307, 33.700],
+  ["M9", 154.307, 100.900],
+  ["M9", 154.307, 104.100],
+  ["M9", 154.307, 107.300],
+  ["M9", 154.307, 110.500],
+  ["M9", 154.307, 113.700],
+  ["M9", 154.307, 180.900],
+  ["M9", 154.307, 184.100],
+  ["M9", 154.307, 187.300],
+  ["M9", 154.307, 190.500],
+  ["M9", 154.307, 193.700],
+  ["M9", 154.307, 260.900],
+  ["M9", 154.307, 264.100],
+  ["M9", 154.307, 267.300],
+  ["M9", 154.307, 270.500],
+  ["M9", 154.307, 273.700],
+  ["M9", 154.307, 340.900],
+  ["M9", 154.307, 344.100],
+  ["M9", 154.307, 347.300],
+  ["M9", 154.307, 350.500],
+  ["M9", 154.307, 353.700],
+  ["M9", 154.307, 420.900],
+  ["M9", 154.307, 424.100],
+  ["M9", 154.307, 427.300],
+  ["M9", 154.307, 430.500],
+  ["M9", 154.307, 433.700],
+  ["M9", 154.307, 500.900],
+  ["M9", 154.307, 504.100],
+  ["M9", 154.307, 507.300],
+  ["M9", 154.307, 510.500],
+  ["M9", 154.307, 513.700],
+  ["M9", 194.307, 60.900],
+  ["M9", 194.307, 64.100],
+  ["M9", 194.307, 67.300],
+  ["M9", 194.307, 70.500],
+  ["M9", 194.307, 73.700],
+  ["M9", 194.307, 140.900],
+  ["M9", 194.307, 144.100],
+  ["M9", 194.307, 147.300],
+  ["M9", 194.307, 150.500],
+  ["M9", 194.307, 153.700],
+  ["M9", 194.307, 220.900],
+  ["M9", 194.307, 224.100],
+  ["M9", 194.307, 227.300],
+  ["M9", 194.307, 230.500],
+  ["M9", 194.307, 233.700],
+  ["M9", 194.307, 300.900],
+  ["M9", 194.307, 304.100],
+  ["M9", 194.307, 307.300],
+  ["M9", 194.307, 310.500],
+  ["M9", 194.307, 313.700],
+  ["M9", 194.307, 380.900],
+  ["M9", 194.307, 384.100],
+  ["M9", 194.307, 387.300],
+  ["M9", 194.307, 390.500],
+  ["M9", 194.307, 393.700],
+  ["M9", 194.307, 460.900],
+  ["M9", 194.307, 464.100],
+  ["M9", 194.307, 467.300],
+  ["M9", 194.307, 470.500],
+  ["M9", 194.307, 473.700],
+  ["M9", 234.307, 20.900],
+  ["M9", 234.307, 24.100],
+  ["M9", 234.307, 27.300],
+  ["M9", 234.307, 30.500],
+  ["M9", 234.307, 33.700],
+  ["M9", 234.307, 100.900],
+  ["M9", 234.307, 104.100],
+  ["M9", 234.307, 107.300],
+  ["M9", 234.307, 110.500],
+  ["M9", 234.307, 113.700],
+  ["M9", 234.307, 180.900],
+  ["M9", 234.307, 184.100],
+  ["M9", 234.307, 187.300],
+  ["M9", 234.307, 190.500],
+  ["M9", 234.307, 193.700],
+  ["M9", 234.307, 260.900],
+  ["M9", 234.307, 264.100],
+  ["M9", 234.307, 267.300],
+  ["M9", 234.307, 270.500],
+  ["M9", 234.307, 273.700],
+  ["M9", 234.307, 340.900],
+  ["M9", 234.307, 344.100],
+  ["M9", 234.307, 347.300],
+  ["M9", 234.307, 350.500],
+  ["M9", 234.307, 353.700],
+  ["M9", 234.307, 420.900],
+  ["M9", 234.307, 424.100],
+  ["M9", 234.307, 427.300],
+  ["M9", 234.307, 430.500],
+  ["M9", 234.307, 433.700],
+  ["M9", 234.307, 500.900],
+  ["M9", 234.307, 504.100],
+  ["M9", 234.307, 507.300],
+  ["M9", 234.307, 510.500],
+  ["M9", 234.307, 513.700],
+  ["M9", 274.307, 60.900],
+  ["M9", 274.307, 64.100],
+  ["M9", 274.307, 67.300],
+  ["M9", 274.307, 70.500],
+  ["M9", 274.307, 73.700],
+  ["M9", 274.307, 140.900],
+  ["M9", 274.307, 144.100],
+  ["M9", 274.307, 147.300],
+  ["M9", 274.307, 150.500],
+  ["M9", 274.307, 153.700],
+  ["M9", 274.307, 220.900],
+  ["M9", 274.307, 224.100],
+  ["M9", 274.307, 227.300],
+  ["M9", 274.307, 230.500],
+  ["M9", 274.307, 233.700],
+  ["M9", 274.307, 300.900],
+  ["M9", 274.307, 304.100],
+  ["M9", 274.307, 307.300],
+  ["M9", 274.307, 310.500],
+  ["M9", 274.307, 313.700],
+  ["M9", 274.307, 380.900],
+  ["M9", 274.307, 384.100],
+  ["M9", 274.307, 387.300],
+  ["M9", 274.307, 390.500],
+  ["M9", 274.307, 393.700],
+  ["M9", 274.307, 460.900],
+  ["M9", 274.307, 464.100],
+  ["M9", 274.307, 467.300],
+  ["M9", 274.307, 470.500],
+  ["M9", 274.307, 473.700],
 ]
 # End of bump feed points

@@ -1,0 +1,261 @@
+Top level: repair, clock tree, routing and first whole sign-off
+================================================================
+
+This record takes ``warbler_rqn`` from its placed trial to a routed,
+filled and streamed layout, and through its first whole sign-off run. The
+tile enters as its routed database (``build/rqn_tile/6_final``): its
+abstract, one timing view a corner written from the extracted tile, and its
+GDS. The SRAM has a typical view only and no layout.
+
+You rebuild the layout with ``make gds-top`` and run sign-off with
+``make signoff-top``. The other targets of the top are ``synth-top``,
+``floorplan-top``, ``place-global-top``, ``place-top``, ``cts-top``,
+``grt-top``, ``route-top``, ``final-top``, ``routed-picture-top``,
+``power-sources-top``, ``route-trial-top``, ``pictures-top`` and
+``early-top``. The tool commands behind them stand in ``tools/``.
+
+Results
+-------
+
+All timing below is at SS for setup and at SS and FF for hold, in the
+functional mode with ``scan_en`` released, so that hold repair also sees
+the shift paths. Three layouts were routed. The whole sign-off run read the
+first, and the third is the one in the build folder now.
+
+==========================  ==========  ==========  ==========  ============
+Stage of the third layout   WNS (ps)    TNS (ps)    Hold (ps)   Instances
+==========================  ==========  ==========  ==========  ============
+3_3_place (estimates)       0.0         0.0         34.4 ideal  124,100
+4_1_cts (estimates)         0.0         0.0         8.0         129,434
+5_3_grt (global routes)     0.0         0.0         9.4         133,673
+6_1_final (extracted)       0.0         0.0         8.1         135,591
+==========================  ==========  ==========  ==========  ============
+
+Instances count the 20,397 taps and end caps, so the top places 103,703
+cells of its own and ends with 115,194. The final stage also adds 620,799
+fill and decap cells, which the table leaves out. The router leaves no
+violation and the global route ends with no overflow.
+
+==============================  ===========  ===========  ===========
+Layout                          First        Second       Third
+==============================  ===========  ===========  ===========
+Link repeater spacing (um)      180          100          100
+Links held after placement      to the end   until GRT    until GRT
+SRAM clock pins                 on the leaf  on the leaf  own buffer
+Setup margin (ps)               0            0            5
+Pins over slew, routed repair   626          12           27
+Cells besides taps and fill     101,902      127,125      115,194
+Cell area (um2)                 16,626       19,251       17,962
+==============================  ===========  ===========  ===========
+
+The die is 304.614 by 534.600 um (162,847 um2), from the tile abstract of
+60.048 by 119.880 um. The spine stays 165.048 um wide and the channels
+between tiles are 11.832 um.
+
+Spine width and the first global route
+--------------------------------------
+
+The trial route of the placed top on this floorplan
+(``make route-trial-top``) ended with 12 gcell edges short of a track, all
+on M6 and all in the 1.08 um halo between a tile edge and the first spine
+row, where the tiles' M6 pins leave no free track. At mid-height 7,279
+routes cross the spine on 73.1% of its free vertical tracks:
+
+=====  ============  ===========  ========  =====================
+Layer  Spine routes  Free tracks  Use (%)   Routes over the tiles
+=====  ============  ===========  ========  =====================
+M3     3,149         4,465        70.5      251
+M5     2,427         3,221        75.3      259
+M7     1,703         2,271        75.0      348
+=====  ============  ===========  ========  =====================
+
+The global route of the flow then cleared every overflow in 33 rounds. Its
+tightest gcell holds 122% of what detailed routing fills and 10.7% of the
+die lies above 100%, yet detailed routing closed with no violation, so the
+spine keeps its planned 165 um.
+
+Placement: wire values and link repeaters
+-----------------------------------------
+
+The trial placed 131,095 cells (95,440 repair buffers), because repair
+buffered the long wires under the kit's average wire values. The changes below
+brought the placed count to 103,703 cells besides the taps, against the
+plan's estimate of about 40,000. Repeaters make 35,210 of them.
+
+First, the floorplan gives every link its layers, which the estimates then
+price: links between tiles M5 to M7, links within a column that cross the
+middle M7, and links into the vault groups and the configuration M3 to M7
+(``set_net_routing``, settings in ``flow/warbler_rqn/setup.tcl``). That
+alone changed nothing (157,209 instances). The buffers came from repair
+inside timing-driven global placement, which ran while the cells were still
+bunched (overflow 0.43) and strung buffers every 40 um::
+
+   u_tile_3/xo_5_flit[28]  ->  11 x BUFx2, one every 35 um  ->  u_tile_0/mi_5_flit[28]
+
+With all buffers removed, the same link unbuffered meets setup by 341 ps
+and misses only the 320 ps slew limit (647 ps at the far pin). Repair left
+to itself rebuilt the chain of 11, because its slew repair aims at about
+50 ps, and ``repair_design -max_wire_length`` or a dont-use of the small
+buffers did not change that.
+
+Second, the top's own placement step (``flow/warbler_rqn/place.tcl``)
+removes the buffers of global placement, repeats every link with BUFx4f
+cells evenly on the straight line from driver to loads, and holds those
+nets from repair until global routing. The spacing was first 180 um, for
+links on M5 to M7, and is now 100 um, because the router takes them mostly
+on M3 (see Routing). A configuration bit or the reset gets a BUFx12f at
+its driver and one chain to each tile.
+
+Third, at global route the tile output buffer drove a 126 um link with
+620 ps of slew, so each tile output now gets its first repeater at the pin.
+
+=====================================  ==========  ==========  ===========
+Placement of the top                   Repeaters   Instances   WNS (ps)
+=====================================  ==========  ==========  ===========
+Trial, kit wire values                 none        150,536     0.0
+Link layers priced, library step       none        157,209     0.0
+Repair alone, GP buffers removed       none        160,292     0.0
+Links repeated every 180 um            8,712       99,151      0.0
+Also the configuration and reset       9,391       98,744      0.0
+Also a repeater at each tile output    21,638      110,963     0.0
+Repeaters every 100 um                 35,210      124,100     0.0
+=====================================  ==========  ==========  ===========
+
+Clock tree
+----------
+
+The clock enters at the south edge on the centre line of the spine. The
+root BUFx16f stands at the pin, one buffer runs north to the middle of the
+spine (151, 273 um) and splits there into a trunk north and a trunk south,
+each of which splits again for the two tile columns. Each tile clock pin
+is a leaf on a buffer of its own, balanced against the insertion delay of
+the tile view (186 to 218 ps at SS). The SRAM clock pins are taken off the
+clock before the tree and hung after it on the leaf of the nearest register
+of their own vault group that no clock gate feeds.
+
+The first tree was built against the tile views of the placed tile, whose
+clock pin had 551 fF and no insertion delay. Its leaves to the tiles reached
+668 ps of slew, the tree spent 576 to 666 ps, and hold at the merge inputs
+missed by 177 ps. With the routed tile's views the pin has 6.6 fF, and the
+tree came out as below.
+
+Clock gates of the merge entries and output registers first reached their
+registers up to 150 ps after the free ones (output registers to 644 ps
+against a mean of 485 ps). Copies of the gates near their registers
+(``-clone_clock_gates`` in the tool hook) brought every group into 495 to
+505 ps at the 5th and 95th percentiles.
+
+These figures were read on the first routed layout:
+
+==================================  ======================================
+Figure, SS, extracted wires         Value
+==================================  ======================================
+Tile clock pins                     297.0 to 313.2 ps, 16.2 ps apart
+                                    (4.8 ps apart in the third layout)
+Tile registers (pin plus view)      about 483 to 531 ps
+Top registers, 5th to 95th pct.     468 to 540 ps, mean 510 ps
+Top registers, all                  372 to 587 ps
+SRAM clock pins                     442 to 608 ps
+Largest slew at a register (tree)   59.9 ps at SS
+==================================  ======================================
+
+Hung straight on a leaf net, the two clock pins of an SRAM took the clock
+slew of the leaf's registers to 147 ps at TT (100 register pins over the
+60 ps limit at sign-off). In the third layout each SRAM has a BUFx4 of its
+own beside its leaf buffer.
+
+The port budgets are read again after the tree with
+``::clock_tree_built`` set, and setup and hold are repaired at SS and FF
+with 5 ps of setup and 8 ps of hold in hand. The 50 ps hold of every SRAM
+input comes from its view.
+
+Routing
+-------
+
+Held to their layer ranges, the links stopped the detailed router after its
+first start with 822,263 violations, shorts on M6 and M7 across the whole
+spine::
+
+   Violations left: 270524 Short on M6, 200502 Short on M7, 49342 Short on M5, ...
+   [WARNING DRT-9976] 1 start(s) in a row left 822263 violations or more, and the router rests.
+
+Narrower restrictions failed too: M4 to M7 for every link left 758,742
+violations, and M5 to M7 for the nets between two repeaters alone 222,665.
+Freed of the ranges, the same layout routed with no violation in four
+minutes. The ranges now price the links for placement and the tree only,
+and ``flow/warbler_rqn/global_route.tcl`` resets them.
+
+Routed free, the links run mostly on M3. With a repeater every 180 um the
+tile input pins at their far ends reached 664 ps of slew against the
+320 ps limit (626 pins), for example::
+
+   link_repeater185994/Y (BUFx10)    61.0 fF   30.0 ps
+   u_tile_6/mi_2_flit[41]                     595.7 ps   198.5 ps of wire over 136 um
+
+Releasing the links to the repair at global route and on extracted wires
+left 608 of them. Repeaters every 100 um left 12.
+
+Slew, load and fanout are not repaired again at global route. Repeated
+there, that repair buffers nets over and into blocks against switching
+neighbours, which no limit asks for, and took 17,730 buffers.
+
+Sign-off
+--------
+
+``signoff run signoff/warbler_rqn.toml -j 4 --out build/signoff/warbler_rqn_full``
+took 95 minutes and 19.7 GB on the first layout and ended::
+
+   SIGNOFF FAIL warbler_rqn (not signed off): 20 passed; failed: gatesim, structure,
+   crossings, power, ir, slack, clocks, electrical, levels, record
+
+Routing, DRC (no marker beyond the stock ones), LVS, placement, grid,
+macros, equivalence, the bench (7.422 requests a cycle, zero-load latency
+7 cycles), coverage and mutants passed.
+
+=============  ===========================================================  ==============
+Check          Miss                                                         Class
+=============  ===========================================================  ==============
+gatesim        assertion at rqn_stage1.sv line 92 fires at time 0 in every  RTL or bench
+               test of the synthesized netlist
+structure      ``ahb_htrans[0]`` unread                                     configuration,
+                                                                            now allowed
+crossings      the shift-mode entry for ``rst_n`` matched nothing, because  configuration,
+               shift mode is not searched                                   now removed
+power, ir,     the tile's own report was missing while its whole run was    tile
+levels         under way, and that run ends in FAIL
+slack          setup -0.2 ps (``lnk_8_valid``); minimum period of the tile  layout, tile
+               view 961.9 ps against 943 ps
+clocks         slew 147 ps at TT on the SRAM leaves; port registers 65 ps   layout
+               from the mean against 47 ps
+electrical     513 tile input pins over the slew limit at SS                layout
+record         no row in ``runs/signoff.csv``                               run with
+                                                                            ``--record``
+=============  ===========================================================  ==============
+
+The second layout replaced the first in the build folder while this run
+went on. The routing check read ``6_1_final.def`` after that, so it judged
+the second layout, while the other checks had read the first.
+
+The third layout was judged with ``--only slack,electrical,clocks`` (out
+``build/signoff/warbler_rqn_layout3``). Setup and hold now pass in both
+modes at every corner, and the tile's minimum period is the only slack
+miss. Electrical still fails on 23 pins at SS: ``test_mode`` into the eight
+tiles (1,287 ps at ``u_tile_0/test_mode``), whose port stays unbuffered
+because it is under case analysis in both modes, and 13 far ends of links
+within a column (455 ps at worst).
+
+Not run or not checked
+----------------------
+
+- No whole sign-off run has read the third layout. Its clocks check had not
+  ended when this record was written.
+- ``test_mode`` needs a buffer tree from its port to the tiles. Placement
+  releases ``scan_en`` for repair and not ``test_mode``.
+- The links within a column cross the middle of the die in the spine, not
+  over the tiles on M7 as the plan intends: the router can't be held to
+  their layers. 348 routes cross the tile columns at mid-height.
+- Skew across the hierarchy was read on the first layout only: top
+  registers 372 to 587 ps at SS against tile registers at about 483 to
+  531 ps, so the extremes exceed 100 ps.
+- The placed count (103,703 cells) is 2.6 times the plan's estimate.
+- The spine's rows take 620,799 fill and decap cells.
