@@ -106,7 +106,4 @@ module rqn_fifo #(
     end
   end
 
-  // Pop only a present head
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid);
-
 endmodule

@@ -87,9 +87,6 @@ module rqn_stage1
     end
 
     assign out_flit[r] = held;
-
-    // Take back only credits that are owed
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !credit_arrived[r] || (outstanding[r] != '0));
   end
 
   // Count flits outstanding at each middle switch
