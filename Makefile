@@ -172,7 +172,7 @@ routed-picture-tile: $(TILE)/6_final.def
 
 # Whole sign-off of the routed tile
 signoff-tile: $(TILE)/6_final.gds $(TILE)/1_synth.v
-	signoff run signoff/rqn_tile.toml --out $(BUILD)/signoff/rqn_tile
+	signoff run signoff/rqn_tile.toml --out $(BUILD)/signoff/rqn_tile_full
 
 # Continuous integration: the tile through global placement, held to its checks
 ci-tile: $(TILE)/3_1_place_gp.odb

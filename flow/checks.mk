@@ -2,9 +2,11 @@
 
 # Stage whose netlists the checks read, at both levels
 CHECK_STAGE ?= 3_1_place_gp
+CHECK_TILE_STAGE ?= $(CHECK_STAGE)
+CHECK_TOP_STAGE ?= $(CHECK_STAGE)
 CHECK_DIR = $(BUILD)/checks
-CHECK_TILE_NETLIST = $(BUILD)/rqn_tile/$(CHECK_STAGE).v
-CHECK_TOP_NETLIST = $(BUILD)/warbler_rqn/$(CHECK_STAGE).v
+CHECK_TILE_NETLIST = $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).v
+CHECK_TOP_NETLIST = $(BUILD)/warbler_rqn/$(CHECK_TOP_STAGE).v
 CHECK_SIM = SIM_RUN="$(SIM_RUN)" THREADS=$(THREADS)
 
 .PHONY: check-scan check-scan-tile check-scan-top check-scan-cases
@@ -13,11 +15,11 @@ CHECK_SIM = SIM_RUN="$(SIM_RUN)" THREADS=$(THREADS)
 # Shift a pattern through every chain of each level
 check-scan: check-scan-tile check-scan-top
 
-check-scan-tile: $(BUILD)/rqn_tile/$(CHECK_STAGE).odb
+check-scan-tile: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb
 	$(CHECK_SIM) $(PYTHON) scripts/scan_shift.py rqn_tile --netlist $(CHECK_TILE_NETLIST) \
 	  --work $(CHECK_DIR)/scan/rqn_tile
 
-check-scan-top: $(BUILD)/rqn_tile/$(CHECK_STAGE).odb $(BUILD)/warbler_rqn/$(CHECK_STAGE).odb
+check-scan-top: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb $(BUILD)/warbler_rqn/$(CHECK_TOP_STAGE).odb
 	$(CHECK_SIM) $(PYTHON) scripts/scan_shift.py warbler_rqn --netlist $(CHECK_TOP_NETLIST) \
 	  --netlist $(CHECK_TILE_NETLIST) --model models/fakeregfile_64x64.sv --work $(CHECK_DIR)/scan/warbler_rqn
 
@@ -28,7 +30,7 @@ check-scan-cases:
 check-xprop:
 	$(CHECK_SIM) $(PYTHON) scripts/xprop_reset.py --work $(CHECK_DIR)/xprop/rtl
 
-check-xprop-netlist: $(BUILD)/rqn_tile/$(CHECK_STAGE).odb $(BUILD)/warbler_rqn/$(CHECK_STAGE).odb
+check-xprop-netlist: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb $(BUILD)/warbler_rqn/$(CHECK_TOP_STAGE).odb
 	$(CHECK_SIM) $(PYTHON) scripts/xprop_reset.py --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_TILE_NETLIST) \
 	  --work $(CHECK_DIR)/xprop/netlist
 

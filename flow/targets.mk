@@ -3,8 +3,8 @@
 TARGETS_DIR  = $(BUILD)/targets
 
 # Sign-off output of each level
-TILE_SIGNOFF ?= $(BUILD)/signoff/rqn_tile
-TOP_SIGNOFF  ?= $(BUILD)/signoff/warbler_rqn
+TILE_SIGNOFF ?= $(BUILD)/signoff/rqn_tile_full
+TOP_SIGNOFF  ?= $(BUILD)/signoff/warbler_rqn_full
 
 FLAT_MODES   = func shift
 FLAT_CORNERS = SS FF
