@@ -24,17 +24,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
-# Constant tile outputs
-# Every flit that leaves middle-switch output v is bound for vault group v,
-# so the tile drives mo_<v>_flit[32:30] with the constant v and its timing
-# view has no arc there. The merge registers behind these pins hold
-# constants, which the case analysis states.
-for {set group 0} {$group < 8} {incr group} {
-  for {set bit 0} {$bit < 3} {incr bit} {
-    set_case_analysis [expr {($group >> $bit) & 1}] [get_pins "u_tile_*/mo_${group}_flit\[[expr {30 + $bit}]\]"]
-  }
-}
-
 # Drivers and loads at the die boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]

@@ -350,7 +350,9 @@ requests the allocator only while it holds one, counting a credit that
 arrives in that cycle. A merge input queue writes a flit straight from the
 port wire, which drives only the data and clock-gate enable of the entry and
 one arrival flop, and returns one credit pulse from a flop for each flit that
-the merge takes.
+the merge takes. Its entries leave out the vault-group bits (flit bits 32:30),
+which equal the group's own number in every flit that reaches it, and put the
+number back when the entry is read.
 
 Credit limits
 -------------

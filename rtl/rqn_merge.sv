@@ -2,7 +2,9 @@
 
 module rqn_merge
   import rqn_pkg::*;
-(
+#(
+  parameter int GROUP = 0
+) (
   input  logic clk,
   input  logic rst_local_n,
   input  logic scan_en,
@@ -23,7 +25,9 @@ module rqn_merge
 
   // Queue each input as it arrives from its port wire
   for (genvar s = 0; s < TILES; s++) begin : g_input
-    rqn_merge_input u_input (
+    rqn_merge_input #(
+      .GROUP(GROUP)
+    ) u_input (
       .clk(clk),
       .rst_local_n(rst_local_n),
       .scan_en(scan_en),

@@ -2,12 +2,16 @@
 
 module rqn_merge_input
   import rqn_pkg::*;
-(
+#(
+  parameter int GROUP = 0
+) (
   input  logic clk,
   input  logic rst_local_n,
   input  logic scan_en,
   input  logic in_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [FLIT_W-1:0] in_flit,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic take,
   output logic full,
   output logic [MERGE_DEPTH-1:0] head_slot,
@@ -38,7 +42,7 @@ module rqn_merge_input
 
   for (genvar slot = 0; slot < MERGE_DEPTH; slot++) begin : g_entry
     logic entry_clk;
-    logic [FLIT_W-1:0] entry_register;
+    logic [FLIT_W-4:0] entry_register;
 
     rqn_clock_gate u_clock_gate (
       .clk(clk),
@@ -47,11 +51,13 @@ module rqn_merge_input
       .gated_clk(entry_clk)
     );
 
+    // Leave out the vault group, which is this group's own number in every
+    // flit that reaches it
     always_ff @(posedge entry_clk) begin
-      entry_register <= in_flit;
+      entry_register <= {in_flit[FLIT_W-1:VG_LSB+3], in_flit[VG_LSB-1:0]};
     end
 
-    assign slot_flit[slot] = entry_register;
+    assign slot_flit[slot] = {entry_register[FLIT_W-4:VG_LSB], 3'(GROUP), entry_register[VG_LSB-1:0]};
   end
 
   // The arrival flop has no reset, so that no gate sits between the port wire

@@ -2,7 +2,9 @@
 
 module rqn_vault_group
   import rqn_pkg::*;
-(
+#(
+  parameter int GROUP = 0
+) (
   input  logic clk,
   input  logic rst_pipe_n,
   input  logic scan_en,
@@ -52,7 +54,9 @@ module rqn_vault_group
   end
 
   // Merge
-  rqn_merge u_merge (
+  rqn_merge #(
+    .GROUP(GROUP)
+  ) u_merge (
     .clk(clk),
     .rst_local_n(rst_local_n),
     .scan_en(scan_en),

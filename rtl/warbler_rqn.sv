@@ -1062,7 +1062,9 @@ module warbler_rqn
   );
 
   // Vault group 0
-  rqn_vault_group u_vault_group_0 (
+  rqn_vault_group #(
+    .GROUP(0)
+  ) u_vault_group_0 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1078,7 +1080,9 @@ module warbler_rqn
   );
 
   // Vault group 1
-  rqn_vault_group u_vault_group_1 (
+  rqn_vault_group #(
+    .GROUP(1)
+  ) u_vault_group_1 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1094,7 +1098,9 @@ module warbler_rqn
   );
 
   // Vault group 2
-  rqn_vault_group u_vault_group_2 (
+  rqn_vault_group #(
+    .GROUP(2)
+  ) u_vault_group_2 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1110,7 +1116,9 @@ module warbler_rqn
   );
 
   // Vault group 3
-  rqn_vault_group u_vault_group_3 (
+  rqn_vault_group #(
+    .GROUP(3)
+  ) u_vault_group_3 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1126,7 +1134,9 @@ module warbler_rqn
   );
 
   // Vault group 4
-  rqn_vault_group u_vault_group_4 (
+  rqn_vault_group #(
+    .GROUP(4)
+  ) u_vault_group_4 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1142,7 +1152,9 @@ module warbler_rqn
   );
 
   // Vault group 5
-  rqn_vault_group u_vault_group_5 (
+  rqn_vault_group #(
+    .GROUP(5)
+  ) u_vault_group_5 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1158,7 +1170,9 @@ module warbler_rqn
   );
 
   // Vault group 6
-  rqn_vault_group u_vault_group_6 (
+  rqn_vault_group #(
+    .GROUP(6)
+  ) u_vault_group_6 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
@@ -1174,7 +1188,9 @@ module warbler_rqn
   );
 
   // Vault group 7
-  rqn_vault_group u_vault_group_7 (
+  rqn_vault_group #(
+    .GROUP(7)
+  ) u_vault_group_7 (
     .clk(clk),
     .rst_pipe_n(rst_pipe_n),
     .scan_en(scan_en),
