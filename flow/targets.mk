@@ -89,4 +89,4 @@ check-ir:
 
 # Run each check on small cases, broken ones included
 targets-cases:
-	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)"
+	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)" --work $(TARGETS_DIR)/cases

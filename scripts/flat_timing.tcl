@@ -184,6 +184,15 @@ set links [open $out_dir/links.tsv w]
 puts $links "kind\tname\tsetup_ps\thold_ps\tsetup_startpoint\tsetup_endpoint\thold_startpoint\thold_endpoint"
 set kinds {}
 
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc link {kind name pattern start end} {
   set through [get_pins -quiet $pattern]
   set paths {}
@@ -193,7 +202,7 @@ proc link {kind name pattern start end} {
     lappend paths $worst
     if {$worst eq {}} {
       set fault "no timed path"
-    } elseif {![string match $start [lindex $worst 1]] || ![string match $end [lindex $worst 2]]} {
+    } elseif {![matches_any $start [lindex $worst 1]] || ![matches_any $end [lindex $worst 2]]} {
       set fault "path from [lindex $worst 1] to [lindex $worst 2]"
     }
   }
@@ -227,13 +236,17 @@ foreach column {{0 1 2 3} {4 5 6 7}} {
   }
 }
 
-# Time the middle-switch outputs and the credits back
+# Time the middle-switch outputs and the credits back. The clock tree
+# builder clones the merge's clock gates under flat names such as
+# clone_6_u_vault_group_0_u_merge_..., so a vault group's end takes those
+# names too.
 for {set tile 0} {$tile < 8} {incr tile} {
   for {set group 0} {$group < 8} {incr group} {
+    set vault_group [list u_vault_group_$group.* clone_*_u_vault_group_${group}_*]
     link middle_to_merge "tile $tile mo_$group" \
-      "u_tile_$tile/mo_${group}_valid u_tile_$tile/mo_${group}_flit*" u_tile_$tile/* u_vault_group_$group.*
-    link merge_credit "tile $tile mo_${group}_credit" u_tile_$tile/mo_${group}_credit u_vault_group_$group.* u_tile_$tile/*
-    link reorder_credit "tile $tile rc_$group" u_tile_$tile/rc_${group}* u_vault_group_$group.* u_tile_$tile/*
+      "u_tile_$tile/mo_${group}_valid u_tile_$tile/mo_${group}_flit*" u_tile_$tile/* $vault_group
+    link merge_credit "tile $tile mo_${group}_credit" u_tile_$tile/mo_${group}_credit $vault_group u_tile_$tile/*
+    link reorder_credit "tile $tile rc_$group" u_tile_$tile/rc_${group}* $vault_group u_tile_$tile/*
   }
 }
 
@@ -272,6 +285,29 @@ dict for {kind rows} $kinds {
   }
   item "links $kind" $ok $text
 }
+
+# List the worst hold paths that enter a tile, from the top's ports and
+# from registers of the spine or another tile
+set tile_inputs [get_pins [lsearch -all -inline -not -glob [lmap pin [get_pins -filter "direction == input" u_tile_*/*] { get_full_name $pin }] u_tile_*/clk]]
+set hold_paths [open $out_dir/tile_input_hold.tsv w]
+puts $hold_paths "start\thold_ps\tstartpoint\tendpoint"
+foreach {start from} [list port [all_inputs] register $registers] {
+  set ends [find_timing_paths -path_delay min -from $from -through $tile_inputs -group_path_count 5 -endpoint_path_count 1]
+  set entering [lrange [lsort -real -index 0 [lmap end $ends {
+    list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+  }]] 0 4]
+  if {![llength $entering] && $start eq "register"} {
+    input_error "the timer found no hold path from a register through the tiles' inputs"
+  }
+  if {![llength $entering]} {
+    puts "flat: no hold path from a $start into a tile"
+  }
+  foreach path $entering {
+    puts $hold_paths [join [list $start [format %.1f [lindex $path 0]] {*}[lrange $path 1 2]] "\t"]
+    puts "flat: hold into a tile from a $start, [format_slack $path]"
+  }
+}
+close $hold_paths
 
 # Report the longest first-stage link in full
 puts $report "\nTile 0 xo_7 to tile 7 mi_7"

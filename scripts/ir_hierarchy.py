@@ -38,7 +38,8 @@ def power_corner(folder):
         match = re.search(r"\bcorner (\S+)", entry.get("text", ""))
         if entry.get("name") == "total" and entry.get("status") == "pass" and match:
             return match.group(1).rstrip(",."), entry["text"]
-    raise InputError(f"{path}: the power check gave no workload power")
+    texts = "; ".join(f"{entry.get('name')}: {entry.get('text')}" for entry in power.get("items", []))
+    raise InputError(f"{path}: the power check ended in {power.get('status')} and gave no workload power ({texts})")
 
 
 def supply_volts(platform_dir, corner):

@@ -26,18 +26,18 @@ def slvt(tile):
     return python("check_slvt.py", "--tile", os.path.join(HERE, "slvt", tile), "--top", os.path.join(HERE, "slvt", "top.v"))
 
 
-def ir(top, picture):
+def ir(work, top, picture):
     return python("ir_hierarchy.py", "--tile-dir", os.path.join(HERE, "ir", "tile"), "--top-dir", os.path.join(HERE, "ir", top),
-                  "--limits", os.path.join(HERE, "ir", "limits.toml"), "--picture-dir", os.path.join(WORK, picture))
+                  "--limits", os.path.join(HERE, "ir", "limits.toml"), "--picture-dir", os.path.join(work, picture))
 
 
-def flat(timer, design, sdc, top_spef="warbler_rqn.spef"):
-    folder = os.path.join(WORK, design)
+def flat(work, timer, design, sdc, top_spef="warbler_rqn.spef"):
+    folder = os.path.join(work, design)
     environment = {
         "FLAT_MODE": "func",
         "FLAT_CORNER": "SS",
         "FLAT_PARASITICS": "extracted",
-        "FLAT_DIR": os.path.join(WORK, f"{design}_{os.path.splitext(sdc)[0]}_{os.path.splitext(top_spef)[0]}"),
+        "FLAT_DIR": os.path.join(work, f"{design}_{os.path.splitext(sdc)[0]}_{os.path.splitext(top_spef)[0]}"),
         "FLAT_TILE_NETLIST": os.path.join(folder, "rqn_tile.v"),
         "FLAT_TOP_NETLIST": os.path.join(folder, "warbler_rqn.v"),
         "FLAT_TILE_SPEF": os.path.join(folder, "rqn_tile.spef"),
@@ -50,13 +50,15 @@ def flat(timer, design, sdc, top_spef="warbler_rqn.spef"):
 def main():
     parser = argparse.ArgumentParser(description="Runs each target check on small cases and expects it to fail where a case is broken.")
     parser.add_argument("--timer", required=True, help="command line of the timer that runs a Tcl script, as make gives it")
+    parser.add_argument("--work", default=WORK, help="folder for the written designs and the checks' output")
     args = parser.parse_args()
     timer = shlex.split(args.timer)
+    work = os.path.abspath(args.work)
 
     # Write the small two-level designs for flat timing
-    os.makedirs(WORK, exist_ok=True)
+    os.makedirs(work, exist_ok=True)
     for design, extra in (("flat_good", []), ("flat_miswired", ["--miswired"])):
-        subprocess.run([sys.executable, os.path.join(HERE, "flat", "make_flat_case.py"), os.path.join(WORK, design), *extra], check=True)
+        subprocess.run([sys.executable, os.path.join(HERE, "flat", "make_flat_case.py"), os.path.join(work, design), *extra], check=True)
 
     # List each case with its command, exit status and failing items
     link_kinds = ["first_stage", "first_stage_credit", "pass_through", "middle_to_merge", "merge_credit", "reorder_credit", "configuration"]
@@ -67,14 +69,16 @@ def main():
         ("SLVT within 32%", slvt("tile.v"), 0, []),
         ("SLVT over 32% in the tile", slvt("tile_over.v"), 1, ["slvt die", "slvt rqn_tile"]),
         ("SLVT of a missing netlist", slvt("no_such.v"), 2, ["input"]),
-        ("IR within 3%", ir("top", "ir_good"), 0, []),
-        ("IR over 3% once the tile's drop is added", ir("top_over", "ir_over"), 1, ["ir VDD"]),
-        ("IR without workload power", ir("top_no_power", "ir_no_power"), 2, ["input"]),
-        ("flat timing that meets", flat(timer, "flat_good", "case.sdc"), 0, []),
-        ("flat timing with a clock too fast", flat(timer, "flat_good", "case_fast.sdc"), 1, ["setup", *(f"links {kind}" for kind in link_kinds)]),
-        ("flat timing with two links swapped", flat(timer, "flat_miswired", "case.sdc"), 1, ["links first_stage", "links first_stage_credit"]),
-        ("flat timing with the tile's parasitics read for the top", flat(timer, "flat_good", "case.sdc", "rqn_tile.spef"), 1, ["parasitics"]),
-        ("flat timing without parasitics", flat(timer, "flat_good", "case.sdc", "no_such.spef"), 2, ["input"]),
+        ("IR within 3%", ir(work, "top", "ir_good"), 0, []),
+        ("IR over 3% once the tile's drop is added", ir(work, "top_over", "ir_over"), 1, ["ir VDD"]),
+        ("IR without workload power", ir(work, "top_no_power", "ir_no_power"), 2, ["input"]),
+        ("IR of a top whose power check could not run", ir(work, "top_not_run", "ir_not_run"), 2, ["input"]),
+        ("IR of a top without drop maps", ir(work, "top_no_maps", "ir_no_maps"), 2, ["input"]),
+        ("flat timing that meets", flat(work, timer, "flat_good", "case.sdc"), 0, []),
+        ("flat timing with a clock too fast", flat(work, timer, "flat_good", "case_fast.sdc"), 1, ["setup", *(f"links {kind}" for kind in link_kinds)]),
+        ("flat timing with two links swapped", flat(work, timer, "flat_miswired", "case.sdc"), 1, ["links first_stage", "links first_stage_credit", "links middle_to_merge"]),
+        ("flat timing with the tile's parasitics read for the top", flat(work, timer, "flat_good", "case.sdc", "rqn_tile.spef"), 1, ["parasitics"]),
+        ("flat timing without parasitics", flat(work, timer, "flat_good", "case.sdc", "no_such.spef"), 2, ["input"]),
     ]
 
     passed = 0

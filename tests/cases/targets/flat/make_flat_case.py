@@ -137,7 +137,12 @@ def top(miswired):
         for source in range(8):
             merged = f"u_vault_group_{group}.merged_{source}"
             pins[source][f"mo_{group}_valid"] = (f"mo_{source}_{group}", "O")
-            module.flop(f"u_vault_group_{group}.merge_{source}_reg", f"mo_{source}_{group}", merged)
+            name = f"u_vault_group_{group}.merge_{source}_reg"
+            if group == 0 and source == 0:
+                # Name one merge register as the clock tree builder names a clone, and
+                # give it the wrong vault group in the miswired case
+                name = f"clone_6_u_vault_group_{1 if miswired else 0}_merge_0_reg"
+            module.flop(name, f"mo_{source}_{group}", merged)
             pins[source][f"mo_{group}_credit"] = (f"mo_credit_{source}_{group}", "I")
             module.flop(f"u_vault_group_{group}.credit_{source}_reg", merged, f"mo_credit_{source}_{group}")
             for bit in range(2):
@@ -165,7 +170,7 @@ def top(miswired):
 def main():
     parser = argparse.ArgumentParser(description="Writes a small tile and top, with their parasitics, for the flat timing cases.")
     parser.add_argument("folder")
-    parser.add_argument("--miswired", action="store_true", help="swap the middle switches that tiles 0 and 1 feed on first-stage output 1")
+    parser.add_argument("--miswired", action="store_true", help="swap the middle switches that tiles 0 and 1 feed on first-stage output 1, and misname one merge register")
     args = parser.parse_args()
 
     os.makedirs(args.folder, exist_ok=True)
