@@ -10,6 +10,9 @@ BUILD        ?= build
 RTL_DIR      ?= rtl
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# Extra options of the whole sign-off runs, such as --record
+SIGNOFF_FLAGS ?=
+
 include tools/tools.mk
 
 export FLOW_ROOT := $(CURDIR)
@@ -98,8 +101,16 @@ $(BUILD)/$(1)/stamps/route.sha: $(BUILD)/$(1)/5_1_grt.odb FORCE
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/stamps/route.sha
 	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/detail_route.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_2_route.log
 
+# Setup ECO on the routed database at the slow corner
+$(BUILD)/$(1)/stamps/eco.sha: $(BUILD)/$(1)/5_2_route.odb FORCE
+	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl \
+	  $(FLOW_COMMON) flow/lib/eco.tcl $(wildcard constraints/$(1).*.sdc)
+
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
+	BLOCK=$(1) BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) $(PNR_RUN) flow/lib/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/5_3_eco.log
+
 # Fill, extraction and the final database, DEF, netlist and SPEF
-$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_2_route.odb FORCE
+$(BUILD)/$(1)/stamps/final.sha: $(BUILD)/$(1)/5_3_eco.odb FORCE
 	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl \
 	  $(FLOW_COMMON) flow/lib/final.tcl $(wildcard constraints/$(1).*.sdc)
 
@@ -142,7 +153,7 @@ include flow/targets.mk
 # Tile targets
 TILE = $(BUILD)/rqn_tile
 
-.PHONY: synth-tile floorplan-tile place-global-tile place-tile cts-tile grt-tile route-tile final-tile gds-tile views-tile
+.PHONY: synth-tile floorplan-tile place-global-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile gds-tile views-tile
 .PHONY: picture-tile routed-picture-tile ci-tile equiv-tile early-tile signoff-tile
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
@@ -151,6 +162,7 @@ place-tile: $(TILE)/3_place.odb
 cts-tile: $(TILE)/4_cts.odb
 grt-tile: $(TILE)/5_1_grt.odb
 route-tile: $(TILE)/5_2_route.odb
+eco-tile: $(TILE)/5_3_eco.odb
 final-tile: $(TILE)/6_final.odb
 gds-tile: $(TILE)/6_final.gds
 views-tile: $(TILE)/views/rqn_tile.lef
@@ -172,7 +184,7 @@ routed-picture-tile: $(TILE)/6_final.def
 
 # Whole sign-off of the routed tile
 signoff-tile: $(TILE)/6_final.gds $(TILE)/1_synth.v
-	signoff run signoff/rqn_tile.toml --out $(BUILD)/signoff/rqn_tile_full
+	signoff run signoff/rqn_tile.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/rqn_tile_full
 
 # Continuous integration: the tile through global placement, held to its checks
 ci-tile: $(TILE)/3_1_place_gp.odb

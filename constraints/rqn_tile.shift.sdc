@@ -19,13 +19,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Half of the shift period lies outside the tile, in and out
+# Half of the shift period lies outside the tile, in and out. Every input
+# comes from a register outside the tile and arrives at least 30 ps after
+# the clock, as in functional mode
+set min_input 30
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan chains
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min $min_input [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
@@ -33,6 +36,6 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set functional_inputs [get_ports {lnk_*_valid lnk_*_flit[*] xo_*_credit mi_*_valid mi_*_flit[*] mo_*_credit rc_*[*] pt_in_valid pt_in_data[*] cfg_* rst_sync_n}]
 set functional_outputs [get_ports {lnk_*_credit xo_*_valid xo_*_flit[*] mi_*_credit mo_*_valid mo_*_flit[*] pt_out_valid pt_out_data[*]}]
 set_input_delay {*}$outside -max 5000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
+set_input_delay {*}$outside -min $min_input $functional_inputs
 set_output_delay {*}$outside -max 5000 $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs

@@ -1231,6 +1231,21 @@ the top's trial, with parasitics from its global route, the longest link met
 with 17.8 ps to spare, and the worst one, tile 3 ``xo_5`` to tile 0
 ``mi_5``, missed by 27.4 ps.
 
+Hold at tile inputs
+-------------------
+
+Every tile input comes from a register outside the tile, in another tile or
+in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
+load) takes 28.8 ps from its clock to its output, before its port buffer and
+wire, so the tile's constraints let each input change no sooner than 30 ps
+after the clock. Hold at the tile's FIFO entries is then met by the sender's
+own delay and, where the top's wire is short, by hold buffers on the top's
+nets, where the wire has setup time to spare. Held to a minimum input delay
+of 0 ps, the tile needed about 40 ps of delay at FF on every input path,
+about 75 ps at SS, and that left the FIFO entries written from the pins
+missing setup by up to 24 ps. Flat timing across the hierarchy checks the
+30 ps at every tile input.
+
 Top boundary
 ------------
 

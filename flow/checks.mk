@@ -36,3 +36,15 @@ check-xprop-netlist: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb $(BUILD)/warbler_
 
 check-xprop-cases:
 	$(CHECK_SIM) $(PYTHON) tests/cases/xprop/run_cases.py
+
+# Hold the placed levels and the flow's settings to the floorplan and scan
+# targets: the tile's starting utilization, the channels between tiles, pin
+# sides, macro orientation, chains and routing layers
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/rqn_tile/3_1_place_gp.odb $(BUILD)/warbler_rqn/3_1_place_gp.odb
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py rqn_tile --def $(BUILD)/rqn_tile/3_1_place_gp.def \
+	  --netlist $(BUILD)/rqn_tile/1_synth.v || status=1; \
+	$(PYTHON) scripts/check_floorplan.py warbler_rqn --def $(BUILD)/warbler_rqn/3_1_place_gp.def \
+	  --lef $(BUILD)/rqn_tile/views/rqn_tile.lef || status=1; \
+	exit $$status

@@ -69,7 +69,7 @@ $(TOP)/6_1_final.gds: $(TOP)/6_1_final.def $(TOP)/6_1_final.layouts flow/lib/str
 # Whole sign-off of the routed top. The tile's own run must pass on the same
 # GDS and RTL first.
 signoff-top: $(TOP)/6_1_final.gds $(TOP)/1_synth.v
-	signoff run signoff/warbler_rqn.toml --out $(BUILD)/signoff/warbler_rqn_full
+	signoff run signoff/warbler_rqn.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/warbler_rqn_full
 
 # Trial global route of the placed top, which sizes the spine
 $(TOP)/3_2_route_trial.odb: $(TOP)/3_3_place.odb flow/warbler_rqn/route_trial.tcl $(TOP_FLOW)
