@@ -23,22 +23,31 @@ spine-edge credit strip the column at the east edge.
 Results
 -------
 
-The last whole sign-off ran on the layout that ``make final-tile`` builds
-now, with the peak-load straps.
+The last whole sign-off (``make signoff-tile SIGNOFF_FLAGS=--record``, out
+``build/signoff/rqn_tile_full``) ran on the layout that the flow builds now,
+with the input hold budget and the routed ECO, and ended::
+
+    SIGNOFF PASS rqn_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 ==================================  ==================================  ==============
 Figure                              Value                               Target
 ==================================  ==================================  ==============
-Clock latency at SS                 176 to 201 ps, 111 buffers          none
-Clock skew (sign-off), port skew    33.5 ps, 20.3 ps at SS              30 ps, 47 ps
-Clock-pin slew at TT                46.7 ps                             60 ps
-Setup at SS (func)                  -23.9 ps, 728 endpoints, -3.83 ns   0
-Hold at SS, TT and FF               -0.5 ps at one endpoint             0
+Clock latency at SS (mean)          179.7 ps                            none
+Clock skew (sign-off), port skew    54.8 ps, 38.9 ps at SS              see below, 47 ps
+Clock-pin slew at TT                44.4 ps                             60 ps
+Setup at SS (func)                  +0.7 ps                             0
+Hold at SS, TT and FF               +4.4 ps                             0
 Global route overflow               0                                   0
 Router and DRC deck violations      0 and 0                             0
-Workload power at TT                11.9 mW                             none
-Static IR drop, VDD and VSS         0.25% and 0.28%                     0.48%
+Workload power at TT                11.6 mW                             none
+Static IR drop, VDD and VSS         0.27% and 0.28%                     0.48%
+Cell area, instances                4,332 um2, 25,712 placed            none
 ==================================  ==================================  ==============
+
+The tree is built with a skew bound of 30 ps, as the plan sets, and the
+routed ECO then delays 25 clock leaves by about 12 ps each for setup at the
+pins, so sign-off reads 54.8 ps over the whole tree. The 100 ps limit holds
+across the hierarchy, where flat timing measures it.
 
 Clock tree
 ----------
@@ -174,9 +183,10 @@ Run                             Verdict         Failing checks
 ==============================  ==============  ======================================
 First route, stock grid         FAIL            slack, ir, structure, record
 Final layout, with straps       FAIL            slack
+Hold budget and routed ECO      PASS            none
 ==============================  ==============  ======================================
 
-The final run passed 25 checks (DRC, LVS, routing, grid, IR, clocks, power,
+The second run passed 25 checks (DRC, LVS, routing, grid, IR, clocks, power,
 equivalence, bench and gate simulation among them) and wrote the tile's
 figures to ``runs/signoff.csv``. Its drop is 1.76 mV on VDD and 1.99 mV on
 VSS, both in the pass-through band, and the north rows are no longer the
@@ -220,6 +230,61 @@ setup window. The change was not kept. The next attempt is a minimum input
 delay for the tile's ports that come from a register in another tile
 (the sender's clock-to-output and its shortest wire), proved by flat timing
 across the hierarchy, or useful skew on the FIFO entries' clock branches.
+
+Hold budget at the inputs
+-------------------------
+
+Every tile input comes from a register outside the tile, whose clock to
+output takes at least 28.8 ps at FF (SDFHx1, LVT, least load). The
+constraints now let each input change no sooner than 30 ps after the clock
+(``set_input_delay -min 30``, and ``input_ns = [0.030, 0.754]`` in the
+configuration), and the top pads its own nets where its wire is shorter. The
+whole tile was rebuilt from placement and timed by ``signoff run ... --only
+slack`` (out ``build/signoff/tile_slack1``)::
+
+    fail setup/func/SS: -0.009436 ns (at least 0), lnk_1_flit[32] to g_link[1].u_ingress.u_fifo.head_fast[2]$_DFFE_PP_/D; 29 of 13641 endpoints miss, by 0.1073 ns in all
+
+The hold buffers left the input paths, and hold passed at every corner. The
+remaining misses lost about 40 ps to the clock: the reference register, a
+FIFO entry behind a clock gate, arrives at 197.5 ps (late, SS) while the FIFO
+head flops on free leaves capture at 156 ps (early).
+
+Routed ECO
+----------
+
+The router's timer reads the tile's outputs about 29 ps worse than sign-off.
+Probes of the same layout in both timers gave the same mean arrival
+(181.6 ps) and the same input slack (-10.9 and -10.4 ps), but for an output
+the router counted the budget from the reference register's early arrival
+(163.7 ps), where sign-off's timer takes 199.1 ps, so it read
+``mo_2_flit[47]`` at -24.0 ps where sign-off passes it by 5.0 ps. Its repair
+spent each round on those outputs. A new stage, ``5_3_eco``
+(``flow/lib/eco.tcl``), repairs the routed database with the outputs left
+out of the repair, and sign-off times them as constrained.
+
+Each row below is a rebuild from the routed database, timed by sign-off's
+slack check at SS.
+
+==============================================  ==========  =========  ==========  ==========
+ECO                                             Setup (ps)  Endpoints  TNS (ns)    Hold (ps)
+==============================================  ==========  =========  ==========  ==========
+None (hold budget alone)                        -9.4        29         -0.107      +0.6
+SS alone, outputs included                      -7.2        17         -0.048      -1.4 (FF)
+SS and FF, outputs left out                     -4.8        3          -0.0096     +4.6
+and FIFO head flops swapped to LVT              -4.9        3          -0.010      +4.6
+and a higher price of period, high effort       -5.4        3          -0.012      +4.6
+and clock delay on late leaves                  +0.7        0          0           +4.4
+==============================================  ==========  =========  ==========  ==========
+
+The last three misses were the vault-group bits of middle-switch input 4
+(``mi_4_flit[30:32]``) into their FIFO head flops through an OA331 and an
+AO21, 5 ps short. The LVT twin of the flop has the same setup time (14.1 ps),
+and the repair would not rebuild the logic. The same flops launch with 68 to
+83 ps to spare at SS and take their data with 42 to 45 ps of hold at FF, so
+the ECO now delays the clock of every register that misses setup from a pin
+but launches with at least 40 ps to spare and holds with at least 20 ps: a
+BUFx2 on its clock leaf, about 12 ps at SS. It placed 25 such buffers, and
+the LVT swap was dropped.
 
 Not checked
 -----------

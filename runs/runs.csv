@@ -17,3 +17,9 @@ warbler_rqn_route_layers,warbler_rqn,5_4_route,-367.1,-115338.9,5.6,12,822263,16
 warbler_rqn_full,warbler_rqn,6_1_final,-0.2,-0.2,9.7,0,0,16626,122299
 warbler_rqn_layout2,warbler_rqn,6_1_final,-0.1,-0.1,8.2,0,0,19251,147522
 warbler_rqn_layout3,warbler_rqn,6_1_final,0.0,0.0,8.1,0,0,17962,135591
+rqn_tile_hold_budget,rqn_tile,6_final,-9.4,-107.3,0.6,0,not run,,
+rqn_tile_eco_ss,rqn_tile,6_final,-7.2,-48.2,-1.4,0,not run,,
+rqn_tile_eco_outputs_out,rqn_tile,6_final,-4.8,-9.6,4.6,0,not run,,
+rqn_tile_eco_lvt_heads,rqn_tile,6_final,-4.9,-10.0,4.6,0,not run,,
+rqn_tile_eco_area_price,rqn_tile,6_final,-5.4,-11.6,4.6,0,not run,,
+rqn_tile_eco_skew,rqn_tile,6_final,0.7,0.0,4.4,0,0,4332,25712
