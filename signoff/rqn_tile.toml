@@ -70,3 +70,8 @@ names = [
   "test_mode",
 ]
 reason = "flit[19:10] is overwritten at the ingress, and test_mode acts only in the top's reset synchronizer"
+
+# Outline reached by the floorplan at RTL freeze, 60.048 x 119.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 7198.6

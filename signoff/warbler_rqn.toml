@@ -540,3 +540,8 @@ sources.VSS = [
   ["M9", 274.307, 473.700],
 ]
 # End of bump feed points
+
+# Outline reached by the floorplan at RTL freeze, 304.614 x 534.6 um
+[[goal]]
+figure = "die_area_um2"
+max = 162846.7
