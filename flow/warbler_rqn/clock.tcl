@@ -14,7 +14,6 @@ if {[$clock_box yMin] != [[$design_block getDieArea] yMin]} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 lappend cts_options -buf_list $clock_buffers
 lappend cts_options -root_buf BUFx16f_ASAP7_75t_L
-set sram_clock_buffer BUFx4_ASAP7_75t_L
 lappend cts_options -sink_clustering_size 24 -sink_clustering_max_diameter 20
 
 # Each merge entry and output register bank has its own clock gate, and
@@ -22,10 +21,29 @@ lappend cts_options -sink_clustering_size 24 -sink_clustering_max_diameter 20
 # reach their registers up to 150 ps after the free ones
 set clone_clock_gates 1
 
+# SRAM and tile clock pins
+# Each SRAM gets a buffer at its two clock pins (50 fF together), and each
+# tile one in front of its clock pin. The buffer's input goes to the free
+# net within reach, and the buffer takes the cell from its list, that best
+# centre the SRAM on the top's registers, or the tile's registers on them.
+# At SS the tile buffers add 22 to 37 ps and the SRAM ones 57 to 69 ps, a
+# finer step than the levels of the tree.
+set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tile_clock_buffers {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_hang_reach 40
+
+# Clock nets that ran along a tile edge, where the tile pins take the
+# tracks, routed up to 30 ps later than estimated. The tile buffers stand
+# this far inside the spine, level with their pins, and a tree buffer that
+# feeds one alone is moved beside it, so the wires cross the spine instead.
+set tile_clock_buffer_inset 20
+
 # Clock-pin slew aimed at 60 ps at SS, which leaves TT well under its limit
 set clock_slew_target 60
 
 # Tile clock pins are leaves whose insertion delay comes from the tile's
-# timing view. The top keeps 40 ps of skew, which with the tile's 30 ps
+# timing view. The tree builder balances a tile on its latest register, so
+# without the buffers above the tile registers centred about 20 ps before
+# the top's at SS. The top keeps 40 ps of skew, which with the tile's 30 ps
 # stays inside the 100 ps of the hierarchy.
 set clock_skew_target 40

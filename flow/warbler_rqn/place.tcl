@@ -8,6 +8,11 @@ set design_block [ord::get_db_block]
 
 release_scan_enable
 
+# Release the test bypass too. Both modes hold it constant, so repair would
+# leave its port unbuffered across the die to the eight tiles.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 # Drop the buffers of global placement. Its repair ran while the cells were
 # still bunched and strung small buffers every 40 um along every link.
 puts "place: [llength [get_cells *]] instances before"
@@ -25,19 +30,28 @@ proc pin_location {iterm} {
 # on the straight line between them, which stays in the spine. With a lead,
 # the first repeater stands at the start.
 proc repeat_chain {net start_x start_y loads lead} {
-  global link_repeater_cell link_repeater_spacing link_lead_reach repeater_count
+  global link_repeater_cell link_repeater_spacing column_repeater_spacing column_link_width
+  global link_lead_reach repeater_count
   set sum_x 0.0
   set sum_y 0.0
   set reach 0.0
+  set width 0.0
   foreach load $loads {
     lassign [pin_location $load] x y
     set sum_x [expr {$sum_x + $x}]
     set sum_y [expr {$sum_y + $y}]
     set reach [expr {max($reach, abs($x - $start_x) + abs($y - $start_y))}]
+    set width [expr {max($width, abs($x - $start_x))}]
   }
   set target_x [expr {$sum_x / [llength $loads]}]
   set target_y [expr {$sum_y / [llength $loads]}]
-  set stages [expr {int(ceil($reach / $link_repeater_spacing)) - 1}]
+
+  # Repeat links within one column more closely, since they detour
+  set spacing $link_repeater_spacing
+  if {$width < $column_link_width} {
+    set spacing $column_repeater_spacing
+  }
+  set stages [expr {int(ceil($reach / $spacing)) - 1}]
   set last [expr {$lead && $reach > $link_lead_reach ? 0 : 1}]
   set load_pins [lmap load $loads { string cat [[$load getInst] getName] / [[$load getMTerm] getName] }]
   set nets {}
@@ -144,5 +158,6 @@ check_placement
 # Timing with the functional constraints as written
 estimate_parasitics -placement
 hold_scan_enable
+set_case_analysis 0 [get_ports test_mode]
 save_stage 3_3_place
 report_stage 3_3_place

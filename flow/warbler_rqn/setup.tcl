@@ -112,7 +112,10 @@ set group_link_pins {mo_* rc_* cfg_* rst_sync_n}
 # The router takes the links free of their layer ranges, mostly on M3, so
 # they are repeated every 100 um: at 180 um, 642 tile input pins ended
 # over the 320 ps slew limit (664 ps at worst) on the routed top, and at
-# 100 um 12 did. The tile's output buffer can't drive such a length
+# 100 um 12 did. Those 12, and 13 on the third layout, were links within one
+# column two tiles apart, which detour around the middle of the die, so
+# links whose ends lie in one column are repeated every 70 um. The tile's
+# output buffer can't drive such a length
 # either, so a tile output gets a repeater at its pin unless its loads are
 # within a few microns. Nets that fan out to several tiles start at a
 # strong buffer.
@@ -120,6 +123,8 @@ set repeated_link_pins {xo_* mi_* mo_* rc_* cfg_* rst_sync_n}
 set link_repeater_cell BUFx4f_ASAP7_75t_L
 set link_root_cell BUFx12f_ASAP7_75t_L
 set link_repeater_spacing 100.0
+set column_repeater_spacing 70.0
+set column_link_width 20.0
 set link_lead_reach 20.0
 
 # Placement
