@@ -379,7 +379,10 @@ it is safe as a hardened block on its own, whatever drives its ports. In the
 top the tile only ever receives clamped values, so its branches that clamp a
 value above the maximum cannot be reached from the top's ports. Coverage
 lists them, and they are the only lines and branches of the RTL that the
-testbench does not reach.
+testbench does not reach. The tile's clamp of a zero value is reached only
+in the first cycles after power-up, before the core reset loads the core
+copy with its reset values, while the ingresses are still in reset. No test
+at the top's ports can therefore tell that clamp from a missing one.
 
 Ordering and the reorder buffer
 ===============================
@@ -1644,6 +1647,18 @@ depth 2). A separate run prints ``FIGURE zero_load_latency_cycles``, the
 worst zero-load latency over every link and vault group, which fails the run
 above 9. Both runs must also pass on the final netlist.
 
+The latency run also uses the fixed zero-load timing to check three rules
+that leave no other trace at the ports. Two flits that meet at one
+first-stage output arrive in 7 and 8 cycles, and two that take different
+outputs arrive in 7 each. The run checks in this way that the round robin
+of every first-stage output of tile 0 keeps its priority through idle
+cycles and alternates under contention, and that the two links of every
+tile share a middle switch exactly when the hash and path mask say they
+should. It also checks that at reorder limits 0 to 4 and 7, with L the
+clamped limit, request k + L of a link arrives exactly 6 cycles after
+request k. That holds only when a reorder credit is spent in the cycle in
+which it arrives.
+
 On the RTL, sign-off's bench check passes all twelve runs of the testbench,
 with 7.422 requests a cycle and 7 cycles of zero-load latency. Its coverage
 and mutant checks, on the same runs, gave these results:
@@ -1669,6 +1684,11 @@ and mutant checks, on the same runs, gave these results:
    * - Mutants in control logic
      - 20 of 20 caught
      -
+
+The tile's own sign-off draws its mutants in ``u_tile_0`` and runs the same
+twelve runs. It catches 29 of 30 mutants over all modules and 20 of 20 in
+control logic. The one left is a stuck bit in the tile's clamp of a zero
+reorder limit, which the top never drives (see Credit limits).
 
 No final netlist exists yet, so the runs on it have not been made.
 
