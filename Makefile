@@ -44,7 +44,7 @@ $(BUILD)/$(1)/rtl.f: FORCE
 	@$(PYTHON) scripts/rtl_files.py --rtl $(RTL_DIR) $(1) $$@ $(foreach hard,$(HARD_BLOCKS_$(1)),--blackbox $(hard))
 
 # Synthesis
-$(BUILD)/$(1)/stamps/synth.sha: $(BUILD)/$(1)/rtl.f FORCE
+$(BUILD)/$(1)/stamps/synth.sha: $(BUILD)/$(1)/rtl.f $(HARD_VIEWS_$(1)) FORCE
 	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(SYNTH_VERSION)" @$(BUILD)/$(1)/rtl.f $(BUILD)/$(1)/rtl.f \
 	  flow/$(1)/setup.tcl $(SYNTH_COMMON) tools/synth.tcl $(wildcard constraints/$(1).*.sdc) $(HARD_VIEWS_$(1))
 
