@@ -22,8 +22,9 @@ coverage check reaches 99.2% of the lines and 98.8% of the branches of the
 RTL, and its mutant check catches 28 of 30 mutants over all modules and 20
 of 20 in control logic. The two mutants that survive
 are a stuck bit of VG_COUNT that only a count past 2^24 would show, and a
-stuck bit of the arrival metadata in the SRAM, which no port shows. No bench
-run has been made on a final netlist, since none exists yet.
+stuck bit of the arrival metadata in the SRAM, which no port shows. Sign-off's gate
+simulation passes the same runs on the synthesized netlists. No bench run
+has been made on the routed netlists.
 
 .. list-table::
    :header-rows: 1

@@ -1690,7 +1690,9 @@ twelve runs. It catches 29 of 30 mutants over all modules and 20 of 20 in
 control logic. The one left is a stuck bit in the tile's clamp of a zero
 reorder limit, which the top never drives (see Credit limits).
 
-No final netlist exists yet, so the runs on it have not been made.
+Sign-off's gate simulation check runs all twelve runs on the synthesized
+netlist of each level and passes them. No bench run has been made on the
+routed netlists, which the scan shift and four-state reset checks read.
 
 Weaknesses and open items
 =========================
