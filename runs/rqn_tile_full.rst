@@ -23,11 +23,17 @@ spine-edge credit strip the column at the east edge.
 Results
 -------
 
-The last whole sign-off (``make signoff-tile SIGNOFF_FLAGS=--record``, out
-``build/signoff/rqn_tile_full``) ran on the layout that the flow builds now,
-with the input hold budget and the routed ECO, and ended::
+The release run (``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
+of commit ``8f7d5f6`` with an empty build folder) rebuilt the tile from RTL,
+with the input hold budget and the routed ECO, and its whole sign-off run
+(out ``build/signoff/rqn_tile_full``) ended::
 
-    SIGNOFF PASS rqn_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rqn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures equal those of the earlier whole run on the same flow, which
+passed 26 checks before the outline goal was added. The mutants check now
+catches 29 of 30 mutants and 20 of 20 in control logic, after the bench
+steps of ``tile_mutants.rst``.
 
 ==================================  ==================================  ==============
 Figure                              Value                               Target
@@ -41,7 +47,7 @@ Global route overflow               0                                   0
 Router and DRC deck violations      0 and 0                             0
 Workload power at TT                11.6 mW                             none
 Static IR drop, VDD and VSS         0.27% and 0.28%                     0.48%
-Cell area, instances                4,332 um2, 25,712 placed            none
+Cell area, cells placed             4,332 um2, 24,390                   none
 ==================================  ==================================  ==============
 
 The tree is built with a skew bound of 30 ps, as the plan sets, and the
@@ -289,6 +295,8 @@ the LVT swap was dropped.
 Not checked
 -----------
 
-Flat timing across the hierarchy, the scan shift simulation and the IR drop
-at the top with the tile's drop added were not run here. The timing views
-were written from the routed database but not read back at the top.
+The timing views were read back at the top in the release run, where flat
+timing of both final netlists passed in both modes at SS and FF, and the
+scan shift passed through all four chains of every tile
+(``warbler_rqn_full.rst``). The tile's drop is added to the top's IR map
+there, and the top fails that check on its own drop.

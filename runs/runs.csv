@@ -23,3 +23,7 @@ rqn_tile_eco_outputs_out,rqn_tile,6_final,-4.8,-9.6,4.6,0,not run,,
 rqn_tile_eco_lvt_heads,rqn_tile,6_final,-4.9,-10.0,4.6,0,not run,,
 rqn_tile_eco_area_price,rqn_tile,6_final,-5.4,-11.6,4.6,0,not run,,
 rqn_tile_eco_skew,rqn_tile,6_final,0.7,0.0,4.4,0,0,4332,25712
+release_rqn_tile,rqn_tile,6_final,0.7,0.0,4.4,0,0,4332,24390
+release_warbler_rqn,warbler_rqn,6_1_final,7.1,0.0,10.1,0,0,19892,135126
+warbler_rqn_ir_straps10,warbler_rqn,6_1_final,0.0,0.0,9.2,0,not run,,
+warbler_rqn_ir_straps10_sram_grid,warbler_rqn,6_1_final,0.0,0.0,8.7,0,not run,,

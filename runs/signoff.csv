@@ -13,3 +13,18 @@ rqn_tile,setup_slack_ns,0.000724
 rqn_tile,synth_cells,17963
 rqn_tile,timed_endpoints,30684
 rqn_tile,wire_length_um,277339
+warbler_rqn,bench_throughput_rpc,7.422
+warbler_rqn,bench_zero_load_latency_cycles,7
+warbler_rqn,cell_area_um2,19891.8
+warbler_rqn,core_area_um2,153900
+warbler_rqn,die_area_um2,162847
+warbler_rqn,excepted_endpoints,690
+warbler_rqn,exceptions,40
+warbler_rqn,hold_slack_ns,0.010089
+warbler_rqn,max_delays_ns,0.943
+warbler_rqn,period_ns,0.943
+warbler_rqn,power_mw,296.202
+warbler_rqn,setup_slack_ns,0.007126
+warbler_rqn,synth_cells,42731
+warbler_rqn,timed_endpoints,92772
+warbler_rqn,wire_length_um,4.06589e+06

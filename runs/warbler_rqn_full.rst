@@ -1,11 +1,11 @@
-Top level: repair, clock tree, routing and first whole sign-off
-================================================================
+Top level: repair, clock tree, routing and whole sign-off
+=========================================================
 
 This record takes ``warbler_rqn`` from its placed trial to a routed,
-filled and streamed layout, and through its first whole sign-off run. The
-tile enters as its routed database (``build/rqn_tile/6_final``): its
-abstract, one timing view a corner written from the extracted tile, and its
-GDS. The SRAM has a typical view only and no layout.
+filled and streamed layout, and through its whole sign-off runs. The tile
+enters as its routed database (``build/rqn_tile/6_final``): its abstract,
+one timing view a corner written from the extracted tile in a session of
+its own, and its GDS. The SRAM has a typical view only and no layout.
 
 You rebuild the layout with ``make gds-top`` and run sign-off with
 ``make signoff-top``. The other targets of the top are ``synth-top``,
@@ -14,8 +14,203 @@ You rebuild the layout with ``make gds-top`` and run sign-off with
 ``power-sources-top``, ``route-trial-top``, ``pictures-top`` and
 ``early-top``. The tool commands behind them stand in ``tools/``.
 
-Results
--------
+Four layouts were routed. The fourth is the one that the flow builds now,
+and the release run below judged it.
+
+.. image:: warbler_rqn_routed.png
+   :width: 240
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a fresh clone of
+commit ``8f7d5f6`` with an empty build folder. It rebuilt both levels
+from RTL to GDS, ran sign-off at both levels and then the project's own
+checks. The top's whole run ended::
+
+    SIGNOFF OPEN warbler_rqn (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check passed except the static IR drop, which stands in
+``signoff/pending``. The tile's run ended in SIGNOFF PASS (see
+``rqn_tile_full.rst``).
+
+=============================  ===================================  ============
+Figure of the top, sign-off    Value                                Limit
+=============================  ===================================  ============
+Setup at SS, func and shift    +7.1 ps and +122.4 ps                0
+Hold at SS, TT and FF          +10.1 ps (FF), +21.2 ps (TT),        0
+                               +33.4 ps (SS)
+Clock skew, port skew at SS    53.5 ps, 24.1 ps                     47 ps port
+Clock-pin slew at TT           41.6 ps                              60 ps
+Router and DRC violations      0 and 0                              0
+Workload power at TT           296.2 mW, of it 250.6 mW in the      none
+                               tiles and SRAMs
+Static IR drop, workload       7.67% (VDD), 7.43% (VSS)             1.92%
+Cells placed, cell area        135,126 and 19,892 um2               none
+Die                            304.614 x 534.600 um, 162,846.6 um2  162,846.7
+=============================  ===================================  ============
+
+The figures are those of the top's ``report.json`` and of
+``runs/signoff.csv``, which the run wrote.
+
+The project's checks after the two sign-off runs gave:
+
+=============================  ================================================
+Check                          Result
+=============================  ================================================
+Floorplan                      38 of 38 passed (tile 15, top 23), channels
+                               11.832 um
+Scan shift                     42 of 42 passed: 32 tile chains of 1,640 flops,
+                               seven ``clk`` chains of 2,329 or 2,330 flops and
+                               one ``hclk`` chain of 151
+Four-state reset, netlists     40 of 40 passed, no control output unknown
+Flat timing, 4 sessions        44 of 44 passed (see below)
+Skew across the hierarchy      70.9 ps at SS, 51.2 ps at FF (at most 100)
+SLVT share                     0% in the tile, the top and the die
+IR at 1.25 x power             fails, 9.58% (VDD) and 9.29% (VSS) against 3%
+=============================  ================================================
+
+So ``make signoff`` fails, on the IR drop alone.
+
+Flat timing
+~~~~~~~~~~~
+
+``make targets`` links both final netlists, reads sign-off's SPEF of the
+top and, with ``read_spef -path``, the tile's SPEF for each of the eight
+copies, and times each mode at SS and FF in a session of its own:
+
+=======  ======  ==========  =========  ================================
+Mode     Corner  Setup (ps)  Hold (ps)  Worst hold endpoint
+=======  ======  ==========  =========  ================================
+func     SS      +12.2       +6.9       tile 1, middle-switch FIFO entry
+func     FF      +367.1      +4.4       tile 6, scan input of hash_seed
+shift    SS      +121.5      +6.9       as func SS
+shift    FF      +520.0      +4.4       as func FF
+=======  ======  ==========  =========  ================================
+
+The worst setup path at SS runs between two tiles, from ``u_tile_0`` first
+stage output 7 to ``u_tile_7`` middle-switch input 7. Hold into a tile from
+a top port is 13.5 ps at worst, at FF (``lnk_3_flit[43]`` into ``u_tile_1``).
+
+Clock tree across the hierarchy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock arrivals of every register and SRAM clock pin of the die, from the
+flat SS session:
+
+=========  =======  ====================
+Group      Pins     Arrival at SS (ps)
+=========  =======  ====================
+top        16,306   438.2 to 491.7
+SRAM           32   448.1 to 471.8
+tiles       6,560   426.1 to 497.0
+           each     (each tile 54.8 wide)
+=========  =======  ====================
+
+The eight tiles are one layout, so their register arrivals differ only by
+the arrival at their clock pins. Their earliest registers lie within
+16.2 ps of one another at SS and 20.8 ps at FF, against the plan's 20 ps
+for the tile clock pins.
+
+IR drop
+~~~~~~~
+
+Sign-off feeds each rail at 230 points on the M9 straps under its bumps
+(five a bump) and charges each SRAM 9.85 mW, from its view and the 4 mW
+that the limits give it together, and each tile its own 11.61 mW. The drop
+gathers where the SRAMs and the vault groups lie, at the north and south
+ends of the spine:
+
+================================  ===========
+Region, VDD at workload power     Worst drop
+================================  ===========
+The 16 SRAMs                      6.3 to 7.7%
+Cells beside the SRAMs            up to 3.8%
+Logic over 15 um from any SRAM    up to 3.44%
+Middle third of the spine         under 0.6%
+Tiles (top grid only)             1.0 to 2.2%
+================================  ===========
+
+An SRAM draws 14 mA on 234 um2, and reaches the M8 straps, 40 um apart,
+only through the M7 straps of its macro grid. The logic of the vault
+groups reaches them the same way over M7 straps 10.8 um apart.
+``make check-ir`` scales the map to 1.25 times the power, adds the tile's
+own worst drop at each tile and draws ``warbler_rqn_ir_VDD.png`` and
+``warbler_rqn_ir_VSS.png``:
+
+.. image:: warbler_rqn_ir_VDD.png
+   :width: 240
+
+A trial outside the released flow put the M8 and M9 straps 10 um apart in
+place of 40 um, with the same 1.6 um straps and the same bumps and feed
+points, and rebuilt the top from its floorplan in a folder of its own.
+It routed with no violation and met setup, with 9.2 ps of hold in the
+flow's final report, and
+``signoff run signoff/warbler_rqn.toml --only ir`` read:
+
+================================  ==============  ==============
+Worst drop at workload power      Release layout  Straps at 10 um
+================================  ==============  ==============
+VDD                               7.67%           3.10%
+VSS                               7.43%           3.79%
+SRAMs, VDD                        6.3 to 7.7%     1.8 to 3.1%
+VDD, over 15 um from any SRAM     3.44%           1.87%
+VSS, over 15 um from any SRAM     not read        2.1% (south
+                                                  edge, y = 6 um)
+================================  ==============  ==============
+
+The denser upper grid clears the logic on VDD, but the SRAMs and the
+south edge on VSS still exceed 1.92%.
+A second trial kept those straps and made the SRAMs' own grid twice as
+dense (M5 every 1.08 um, M6 and M7 every 2.16 um). It also routed with no
+violation, with 8.7 ps of hold, and read 2.54% on VDD and 3.03% on VSS, both
+at the SRAMs of vault groups 5 and 6 near the south edge. The SRAMs, at
+14 mA each, still exceed 1.92% with both changes. The next attempt should
+also feed the rails closer to them: bumps or feed points beside each SRAM,
+or the SRAMs further from the die's edge. Neither trial is in the flow
+that the release run judged.
+
+Fourth layout
+-------------
+
+Flat timing of the first routed top spread the core clock over 152.9 ps at
+SS, most of it at the SRAM clock pins, which one buffer fed from the input
+of a leaf buffer. Each SRAM and each tile clock pin now gets a buffer of its
+own, whose cell and input net are chosen to centre its loads on the mean
+arrival of the top's registers (472.7 ps at SS after the tree). The tile's
+internal latency for that comes from its SS view (183.9 to 185.2 ps).
+``test_mode`` is released to repair at placement, as ``scan_en`` is, and
+links whose ends lie in one column are repeated every 70 um.
+
+================================  ===============  ===============
+Figure                            Third layout     Fourth layout
+================================  ===============  ===============
+Core clock spread over the die    152.9 ps (first  70.9 ps
+at SS, flat                       layout)
+Pins over the slew limit          23               0
+Setup at SS (sign-off)            -0.2 ps (first)  +7.1 ps
+Hold (sign-off)                   +9.7 ps          +10.1 ps
+Clock-pin slew at TT              147 ps (first)   41.6 ps
+Port skew at SS                   65 ps (first)    24.1 ps
+================================  ===============  ===============
+
+==========================  ==========  ==========  ==========  ============
+Stage of the fourth layout  WNS (ps)    TNS (ps)    Hold (ps)   Instances
+==========================  ==========  ==========  ==========  ============
+3_3_place (estimates)       0.0         0.0         35.9 ideal  124,579
+4_1_cts (estimates)         0.0         0.0         8.2         131,582
+5_3_grt (global routes)     0.0         0.0         8.3         138,179
+6_1_final (extracted)       0.0         0.0         9.8         696,784
+==========================  ==========  ==========  ==========  ============
+
+The last row counts the 20,397 taps and end caps and the 541,237 fill
+cells. The router leaves no violation and the global route no overflow.
+
+Earlier layouts
+===============
+
+Third layout
+------------
 
 All timing below is at SS for setup and at SS and FF for hold, in the
 functional mode with ``scan_en`` released, so that hold repair also sees
@@ -245,17 +440,17 @@ because it is under case analysis in both modes, and 13 far ends of links
 within a column (455 ps at worst).
 
 Not run or not checked
-----------------------
+======================
 
-- No whole sign-off run has read the third layout. Its clocks check had not
-  ended when this record was written.
-- ``test_mode`` needs a buffer tree from its port to the tiles. Placement
-  releases ``scan_en`` for repair and not ``test_mode``.
+- The IR drop of the top fails, and the denser upper grid was tried only
+  as far as stated above. It is not in the flow.
 - The links within a column cross the middle of the die in the spine, not
   over the tiles on M7 as the plan intends: the router can't be held to
-  their layers. 348 routes cross the tile columns at mid-height.
-- Skew across the hierarchy was read on the first layout only: top
-  registers 372 to 587 ps at SS against tile registers at about 483 to
-  531 ps, so the extremes exceed 100 ps.
-- The placed count (103,703 cells) is 2.6 times the plan's estimate.
-- The spine's rows take 620,799 fill and decap cells.
+  their layers.
+- The placed count (135,126 cells and taps) is 3.4 times the plan's
+  estimate of about 40,000, most of it link repeaters.
+- The spine's rows take 541,237 fill cells.
+- No bench run was made on the routed netlist. Sign-off's gate simulation
+  runs the bench on the synthesized netlist, and the scan and four-state
+  checks read the final netlists.
+- The transition of ``scan_en`` between shift and capture is not timed.
