@@ -54,7 +54,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sha
 
 # Floorplan, power grid, taps and scan flops
 $(BUILD)/$(1)/stamps/floorplan.sha: $(BUILD)/$(1)/1_synth.v FORCE
-	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	@$(PYTHON) scripts/stage_hash.py $$@ --text "$(PNR_VERSION)" $$< flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(wildcard flow/$(1)/power_grid.tcl) \
 	  $(FLOW_COMMON) flow/lib/floorplan.tcl scripts/scan_swap.tcl $(wildcard constraints/$(1).*.sdc) $(HARD_VIEWS_$(1))
 
 $(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/stamps/floorplan.sha

@@ -32,6 +32,11 @@ set sram_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t
 set tile_clock_buffers {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_hang_reach 40
 
+# Each SRAM buffer draws about 46 uA, and beside the macro it sat on a row
+# stub whose rails reach the grid on one side only, the hottest place of
+# the logic for IR drop. It stands one M5 strap pitch out from the pins.
+set sram_clock_buffer_inset 5.4
+
 # Clock nets that ran along a tile edge, where the tile pins take the
 # tracks, routed up to 30 ps later than estimated. The tile buffers stand
 # this far inside the spine, level with their pins, and a tree buffer that

@@ -142,8 +142,11 @@ foreach inst $sram_insts {
     [$inst findITerm $pin] connect $start
     lappend load_pins [$inst getName]/$pin
   }
+  set box [$inst getBBox]
+  set outward [expr {2 * $pin_x > [$box xMin] + [$box xMax] ? 1 : -1}]
+  set buffer_x [expr {[ord::dbu_to_microns $pin_x] + $outward * $sram_clock_buffer_inset}]
   set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -net [$start getName] -load_pins $load_pins \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] -buffer_name sram_clock -net_name sram_clock_net]
+    -location [list $buffer_x [ord::dbu_to_microns $pin_y]] -buffer_name sram_clock -net_name sram_clock_net]
   dict set hung [get_full_name $buffer] $register_arrival
 }
 

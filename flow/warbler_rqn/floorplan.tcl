@@ -183,9 +183,12 @@ foreach k {0 1 2 3} {
 }
 
 # Find the SRAM sites: centres on a 2.16 um grid in the spine, clear of the
-# tile edges, each inside one bump cell of each rail and across the M8 pair
-# of a bump row, which its own M7 straps join
+# tile edges, each inside one bump cell of each rail, and no nearer the die
+# edge than the outer bump rows, since beyond them the grid is fed from one
+# side only
 set candidates {}
+set lowest_y $bump_y0
+set highest_y [expr {$bump_y0 + ($bump_rows - 1) * $bump_pitch}]
 set step 2.16
 set first_x [snap_up [expr {$spine_left + $sram_edge_clearance}] $site_width]
 set first_y [snap_up [expr {$core_bottom + $sram_halo}] $step]
@@ -193,12 +196,10 @@ for {set origin_x $first_x} {$origin_x + $sram_width <= $spine_right - $sram_edg
   for {set origin_y $first_y} {$origin_y + $sram_height <= $core_top - $sram_halo} {set origin_y [expr {$origin_y + $step}]} {
     set x [expr {$origin_x + $sram_width / 2}]
     set y [expr {$origin_y + $sram_height / 2}]
+    if {$origin_y < $lowest_y || $origin_y + $sram_height > $highest_y} continue
     set power [nearest_bump $x $y VDD]
     set ground [nearest_bump $x $y VSS]
     if {$power eq {} || $ground eq {}} continue
-    set row [expr {round(($y - $bump_y0) / $bump_pitch)}]
-    set pair_offset [expr {abs($y - $bump_y0 - $row * $bump_pitch)}]
-    if {$pair_offset > $sram_height / 2 - $strap_width_upper - $strap_gap_upper} continue
     lappend candidates [list $x $y $power $ground $origin_x $origin_y]
   }
 }
@@ -399,85 +400,5 @@ foreach bterm [$block getBTerms] {
 }
 puts "floorplan: all [llength [$block getBTerms]] ports placed"
 
-# Connect the supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
-
-# Build the spine grid, with the upper straps over the whole die. The M8
-# and M9 pairs are centred on the bump rows and columns, VDD first.
-set pair_shift [expr {($strap_width_upper + $strap_gap_upper) / 2.0}]
-set m9_offset [expr {fmod($bump_x0 - $pair_shift - $core_left + 10 * $bump_pitch, $bump_pitch)}]
-set m8_offset [expr {fmod($bump_y0 - $pair_shift - $core_bottom + 10 * $bump_pitch, $bump_pitch)}]
-define_pdn_grid -name spine -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid spine -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid spine -layer M8 -width $strap_width_upper -spacing $strap_gap_upper -pitch $bump_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width $strap_width_upper -spacing $strap_gap_upper -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
-add_pdn_connect -grid spine -layers {M1 M2}
-add_pdn_connect -grid spine -layers {M2 M5}
-add_pdn_connect -grid spine -layers {M5 M6}
-
-# The stock via arrays between M6 and M7 and between M8 and M9 break the
-# cut spacing rules, so their cuts are spread
-add_pdn_connect -grid spine -layers {M6 M7} -cut_pitch 0.08
-add_pdn_connect -grid spine -layers {M7 M8}
-add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
-
-# Join the tile grids, which end in M6 straps, to the M7 straps across them
-define_pdn_grid -name tile -macro -cells $tile_cell -voltage_domains CORE
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.08
-
-# Cover each SRAM with M5 across its M4 stripes, M6 across those, and M7
-# up to the M8 pair
-define_pdn_grid -name sram -macro -cells $sram_cell -voltage_domains CORE -halo $sram_halo
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
-add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.5 -pitch 4.32 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.08
-add_pdn_connect -grid sram -layers {M7 M8}
-
-pdngen
-check_power_grid -net VDD -floorplanning -dont_require_terminals
-check_power_grid -net VSS -floorplanning -dont_require_terminals
-
-# Write five feed points for each bump, on the M9 strap of its own rail
-# within the pad
-set feed [open $build_dir/bumps.tsv w]
-puts $feed "net\tlayer\tx\ty"
-set missing 0
-for {set i 0} {$i < $bump_columns} {incr i} {
-  for {set j 0} {$j < $bump_rows} {incr j} {
-    set net [bump_net $i $j]
-    set x [expr {$bump_x0 + $i * $bump_pitch + ($net eq "VDD" ? -$pair_shift : $pair_shift)}]
-    set y0 [expr {$bump_y0 + $j * $bump_pitch}]
-    foreach step {-2 -1 0 1 2} {
-      set y [expr {$y0 + $step * $bump_pad / 5.0}]
-      set found 0
-      foreach swire [[$block findNet $net] getSWires] {
-        foreach wire [$swire getWires] {
-          if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-          if {[um [$wire xMin]] <= $x && $x <= [um [$wire xMax]] && [um [$wire yMin]] <= $y && $y <= [um [$wire yMax]]} {
-            set found 1
-            break
-          }
-        }
-        if {$found} break
-      }
-      if {!$found} {
-        puts [format "floorplan: no %s strap on M9 at (%.3f, %.3f)" $net $x $y]
-        incr missing
-      }
-      puts $feed [format "%s\tM9\t%.3f\t%.3f" $net $x $y]
-    }
-  }
-}
-close $feed
-if {$missing} { error "floorplan: $missing bump feed points miss their strap" }
-puts "floorplan: [expr {$bump_columns * $bump_rows}] bumps at $bump_pitch um written to bumps.tsv"
+# Build the power grid and write the bump feed points
+source $flow_root/flow/warbler_rqn/power_grid.tcl

@@ -89,8 +89,11 @@ set pin_layer_end M5
 # Power grid
 set bump_pitch 40.0
 set bump_pad 16.0
-set strap_width_upper 1.6
-set strap_gap_upper 2.4
+# Straps on M8 and M9 of 1.48 um with gaps of 1.02 um, over the 1.0 um
+# that the rules ask between wide wires, give each rail a strap every 5 um
+# and 30% of each layer
+set strap_width_upper 1.48
+set strap_gap_upper 1.02
 set tap_distance 25.0
 
 # Routing
