@@ -84,8 +84,7 @@ check-slvt-placed:
 
 # Check the IR drop of both levels at 1.25 times the workload power
 check-ir:
-	$(PYTHON) scripts/ir_hierarchy.py --tile-dir $(TILE_SIGNOFF) --top-dir $(TOP_SIGNOFF) \
-	  --limits signoff/warbler_rqn.limits.toml --picture-dir $(TARGETS_DIR)/ir
+	$(PYTHON) scripts/ir_hierarchy.py --tile-dir $(TILE_SIGNOFF) --top-dir $(TOP_SIGNOFF) --picture-dir $(TARGETS_DIR)/ir
 
 # Run each check on small cases, broken ones included
 targets-cases:

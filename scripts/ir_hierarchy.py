@@ -10,7 +10,6 @@ import os
 import re
 import struct
 import sys
-import tomllib
 import zlib
 
 LIMIT_PCT = 3.0
@@ -18,6 +17,7 @@ SCALE = 1.25
 RAILS = {"VDD": "power", "VSS": "ground"}
 TILE_INSTANCE = re.compile(r"^u_tile_[0-7]$")
 SRAM_CELL = "fakeregfile_64x64"
+SPEC_SRAM_MW = 4.0
 
 
 class InputError(Exception):
@@ -54,15 +54,42 @@ def supply_volts(platform_dir, corner):
     return float(match.group(1)), paths[0]
 
 
-def sram_power(limits_path):
-    if not os.path.isfile(limits_path):
-        raise InputError(f"missing limits file {limits_path}")
-    with open(limits_path, "rb") as handle:
-        limits = tomllib.load(handle)
-    milliwatts = limits.get("power", {}).get("macro_mw", {}).get(SRAM_CELL)
-    if milliwatts is None:
-        raise InputError(f"{limits_path} gives no power for {SRAM_CELL}")
-    return milliwatts
+def report_figures(folder):
+    path = os.path.join(folder, "report.json")
+    with open(path, encoding="utf-8") as handle:
+        figures = json.load(handle).get("figures", {})
+    for name in ("power_mw", "macro_power_mw"):
+        if not isinstance(figures.get(name), (int, float)):
+            raise InputError(f"{path} gives no figure {name}")
+    return figures
+
+
+def sram_power(tile_dir, top_dir):
+    """Least, largest and mean power of the SRAMs by their view at the workload, and the mean that sign-off charged, in mW."""
+    path = os.path.join(top_dir, "power", "instances.tsv")
+    if not os.path.isfile(path):
+        raise InputError(f"missing instance power {path}")
+    view = []
+    tiles = 0
+    with open(path, encoding="utf-8") as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        if not {"instance", "cell", "total_w"} <= set(reader.fieldnames or []):
+            raise InputError(f"{path} lacks the columns instance, cell and total_w")
+        for row in reader:
+            if row["cell"] == SRAM_CELL:
+                view.append(1e3 * float(row["total_w"]))
+            elif row["cell"] == "rqn_tile":
+                tiles += 1
+    if not view or tiles != 8:
+        raise InputError(f"{path} holds {len(view)} {SRAM_CELL} SRAMs and {tiles} tiles")
+
+    # Sign-off's macro power holds each tile at its own run's power and each
+    # SRAM at its view's power plus what the limits add
+    tile = report_figures(tile_dir)["power_mw"]
+    charged = (report_figures(top_dir)["macro_power_mw"] - tiles * tile) / len(view)
+    if charged < max(view) - 0.01:
+        raise InputError(f"the top's macro power leaves {charged:.2f} mW an SRAM, below its view's {max(view):.2f} mW")
+    return min(view), max(view), sum(view) / len(view), charged
 
 
 def read_drops(folder, rail, volts):
@@ -184,7 +211,6 @@ def main():
     parser = argparse.ArgumentParser(description="Drop of each rail at 1.25 times the workload power, the tile's drop added to the top's at each tile.")
     parser.add_argument("--tile-dir", default=os.path.join("build", "signoff", "rqn_tile"), help="sign-off output folder of the tile")
     parser.add_argument("--top-dir", default=os.path.join("build", "signoff", "warbler_rqn"), help="sign-off output folder of the top")
-    parser.add_argument("--limits", default=os.path.join("signoff", "warbler_rqn.limits.toml"), help="limits of the top, for the SRAM power")
     parser.add_argument("--platform-dir", default=os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--picture-dir", default=os.path.join("build", "targets", "ir"))
     parser.add_argument("--scale", type=float, default=SCALE)
@@ -206,8 +232,11 @@ def main():
         limit = args.limit_pct / 100 * volts
         print(f"ir: supply {volts:g} V at corner {corner}, the corner of sign-off's power check (nom_voltage of {os.path.basename(liberty)})")
         print(f"ir: limit {args.limit_pct:g}% of {volts:g} V = {1e3 * limit:.2f} mV per rail at {args.scale:g} times the workload power")
-        milliwatts = sram_power(args.limits)
-        print(f"ir: each {SRAM_CELL} SRAM is taken at {milliwatts:g} mW, an estimate, so the top's drop near the SRAMs is an estimate too")
+        view_low, view_high, view_mean, charged = sram_power(args.tile_dir, args.top_dir)
+        print(f"ir: each {SRAM_CELL} SRAM draws {view_low:.2f} to {view_high:.2f} mW at the workload by its view (an estimate), "
+              f"and sign-off's ir check charged it {charged:.2f} mW, which adds {charged - view_mean:.2f} mW from the limits of that run")
+        print(f"ir: the specification estimates {SPEC_SRAM_MW:g} mW an SRAM. Both SRAM figures are estimates, "
+              f"so the drop at and near the SRAMs is an estimate too")
 
         # Place the tile's map at each tile of the top
         size = tile_size(args.tile_dir)
@@ -221,7 +250,7 @@ def main():
             top_path, top_points = read_drops(args.top_dir, rail, volts)
             print(f"ir: read {tile_path} ({len(tile_points)} points) and {top_path} ({len(top_points)} points)")
             maps[rail] = (tile_points, top_points)
-    except (InputError, OSError, ValueError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+    except (InputError, OSError, ValueError, json.JSONDecodeError) as error:
         print(f"FAIL  input: {error}")
         print(f"{passed} passed, {failed + 1} failed")
         sys.exit(2)

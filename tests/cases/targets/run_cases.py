@@ -28,7 +28,7 @@ def slvt(tile):
 
 def ir(work, top, picture):
     return python("ir_hierarchy.py", "--tile-dir", os.path.join(HERE, "ir", "tile"), "--top-dir", os.path.join(HERE, "ir", top),
-                  "--limits", os.path.join(HERE, "ir", "limits.toml"), "--picture-dir", os.path.join(work, picture))
+                  "--picture-dir", os.path.join(work, picture))
 
 
 def flat(work, timer, design, sdc, top_spef="warbler_rqn.spef"):
@@ -74,6 +74,7 @@ def main():
         ("IR without workload power", ir(work, "top_no_power", "ir_no_power"), 2, ["input"]),
         ("IR of a top whose power check could not run", ir(work, "top_not_run", "ir_not_run"), 2, ["input"]),
         ("IR of a top without drop maps", ir(work, "top_no_maps", "ir_no_maps"), 2, ["input"]),
+        ("IR of a top without the power of each instance", ir(work, "top_no_sram_power", "ir_no_sram_power"), 2, ["input"]),
         ("flat timing that meets", flat(work, timer, "flat_good", "case.sdc"), 0, []),
         ("flat timing with a clock too fast", flat(work, timer, "flat_good", "case_fast.sdc"), 1, ["setup", *(f"links {kind}" for kind in link_kinds)]),
         ("flat timing with two links swapped", flat(work, timer, "flat_miswired", "case.sdc"), 1, ["links first_stage", "links first_stage_credit", "links middle_to_merge"]),
