@@ -154,7 +154,7 @@ include flow/targets.mk
 TILE = $(BUILD)/rqn_tile
 
 .PHONY: synth-tile floorplan-tile place-global-tile place-tile cts-tile grt-tile route-tile eco-tile final-tile gds-tile views-tile
-.PHONY: picture-tile routed-picture-tile ci-tile equiv-tile early-tile signoff-tile
+.PHONY: picture-tile routed-picture-tile ci-tile equiv-tile early-tile signoff-tile renew-views
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-global-tile: $(TILE)/3_1_place_gp.odb
@@ -181,6 +181,15 @@ routed-picture-tile: $(TILE)/6_final.def
 	  BUILD_DIR=$(CURDIR)/$(TILE) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $(TILE)/rqn_tile_routed.png -colors 16 -strip runs/rqn_tile_routed.png
 	@ls -l runs/rqn_tile_routed.png
+
+# Copy the tile's views into views/rqn_tile, where they are committed for
+# integration. Sign-off compares the copies with the views just built.
+COMMITTED_VIEWS = views/rqn_tile
+
+renew-views: $(HARD_VIEWS_warbler_rqn)
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $(HARD_VIEWS_warbler_rqn) $(COMMITTED_VIEWS)/
+	@ls -l $(COMMITTED_VIEWS)
 
 # Whole sign-off of the routed tile
 signoff-tile: $(TILE)/6_final.gds $(TILE)/1_synth.v

@@ -24,13 +24,23 @@ sdc = ["constraints/warbler_rqn.shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
-# The routed tile, with the run of its own sign-off on the same GDS and RTL
+# The routed tile, with the run of its own sign-off on the same GDS and RTL.
+# The top is judged with the views that its layout was built from, and the
+# committed copies that integration receives must equal them.
 [[macro]]
 name = "rqn_tile"
 lef = "build/rqn_tile/views/rqn_tile.lef"
 gds = "build/rqn_tile/6_final.gds"
 lib = { SS = "build/rqn_tile/views/rqn_tile_SS.lib", TT = "build/rqn_tile/views/rqn_tile_TT.lib", FF = "build/rqn_tile/views/rqn_tile_FF.lib" }
 report = "build/signoff/rqn_tile_full/report.json"
+
+[[rebuilt]]
+committed = "views/rqn_tile/*.lef"
+built = "build/rqn_tile/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rqn_tile/*.lib"
+built = "build/rqn_tile/views/*.lib"
 
 # Scan is stitched after placement
 [[inserted]]
