@@ -149,6 +149,7 @@ $(eval $(call block_rules,warbler_rqn))
 include flow/warbler_rqn/rules.mk
 include flow/checks.mk
 include flow/targets.mk
+include flow/handoff.mk
 
 # Tile targets
 TILE = $(BUILD)/rqn_tile
