@@ -4,23 +4,68 @@ source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
 load_stage 5_2_route $timing_corners func
 
+# Count each late output budget from the reference register's late arrival
+# at SS, as sign-off's timer does. This timer takes the early arrival there,
+# plus the part of the tree that the launch shares, and read the outputs
+# about 27 ps worse than sign-off. One value serves both corners, so outputs
+# read easier at FF than at sign-off. Early budgets keep their reference pin,
+# on which this timer is the stricter.
+proc count_outputs_from_late_reference {} {
+  # List the budgets as the timer holds them
+  set listing $::build_dir/5_3_eco.budgets.sdc
+  write_sdc $listing
+  set file [open $listing]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  # Group the late ones by clock, edges, reference pin and value
+  set budgets [dict create]
+  foreach line $lines {
+    if {![string match "set_output_delay *" $line] || [string first " -reference_pin " $line] < 0} continue
+    if {![regexp {^set_output_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] ((?:-\S+ )*)-reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+      $line -> delay clock flags reference ports]} {
+      error "eco: cannot read the output budget \"$line\""
+    }
+    set flags [lsearch -all -inline -not -exact $flags -add_delay]
+    foreach flag $flags {
+      if {$flag ni {-rise -fall -max -min}} {
+        error "eco: cannot count an output budget with $flag: $line"
+      }
+    }
+    if {"-min" in $flags} continue
+    dict lappend budgets [list $clock [lsearch -all -inline -not -exact $flags -max] $reference $delay] {*}$ports
+  }
+  if {![dict size $budgets]} {
+    error "eco: no output budget counts from a reference pin in $listing"
+  }
+
+  # Set each group again from the clock edge, less the latest arrival, which is that of SS
+  set count 0
+  dict for {key ports} $budgets {
+    lassign $key clock edges reference delay
+    set late [get_property [get_pins $reference] arrival_max_rise]
+    if {![string is double -strict $late]} {
+      error "eco: reference pin $reference has no late arrival ($late)"
+    }
+    set_output_delay -clock $clock {*}$edges -max [expr {$delay - $late}] [get_ports $ports]
+    incr count [llength $ports]
+    puts [format "eco: %d output budgets of %s ps count from %.1f ps, the late arrival at %s" \
+      [llength $ports] $delay $late $reference]
+  }
+  puts "eco: $count late output budgets count from the clock edge"
+}
+
 # Read the budgets again on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco.start.spef
 read_spef $build_dir/5_3_eco.start.spef
 read_constraints func
 release_scan_enable
+count_outputs_from_late_reference
 puts "eco: timing before repair"
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-
-# Leave the output ports out of this repair. The router's timer counts an
-# output budget from the early arrival of the reference register, about
-# 29 ps before the arrival that sign-off takes, so it reads the tile's
-# outputs failing by 24 ps where sign-off passes them, and spends the
-# repair on them. Sign-off and the final stage time them as constrained.
-set_false_path -to [all_outputs]
 
 # Delay the clock of registers that miss setup from a pin but launch with
 # time to spare. Each gets a buffer on its clock leaf, about 12 ps at SS,
@@ -70,4 +115,5 @@ foreach buffer $skew_buffers {
 hold_scan_enable
 save_stage 5_3_eco
 read_constraints func
+count_outputs_from_late_reference
 report_stage 5_3_eco
