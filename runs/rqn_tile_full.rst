@@ -265,8 +265,9 @@ the router counted the budget from the reference register's early arrival
 (163.7 ps), where sign-off's timer takes 199.1 ps, so it read
 ``mo_2_flit[47]`` at -24.0 ps where sign-off passes it by 5.0 ps. Its repair
 spent each round on those outputs. A new stage, ``5_3_eco``
-(``flow/lib/eco.tcl``), repairs the routed database with the outputs left
-out of the repair, and sign-off times them as constrained.
+(``flow/lib/eco.tcl``), repaired the routed database with the outputs left
+out of the repair, and sign-off timed them as constrained. The next section
+replaces that exclusion.
 
 Each row below is a rebuild from the routed database, timed by sign-off's
 slack check at SS.
@@ -291,6 +292,103 @@ the ECO now delays the clock of every register that misses setup from a pin
 but launches with at least 40 ps to spare and holds with at least 20 ps: a
 BUFx2 on its clock leaf, about 12 ps at SS. It placed 25 such buffers, and
 the LVT swap was dropped.
+
+Output budgets in the ECO
+-------------------------
+
+With every output false in its session, the ECO could not see the output
+paths that it degraded. In the release run it put a clock-delay buffer
+(``useful_skew8524``, 28 ps at SS) on the launch register of
+``mo_7_flit[6]``, whose internal input missed setup, and that output became
+the tile's worst setup path at sign-off, +0.7 ps.
+
+The same path on the release's final layout was timed by the router (SS
+alone) and read from sign-off's ``timing/func/SS/setup.rpt``. The router took
+``u_passthru.pt_out_data[195]`` as the reference register and sign-off
+``u_mid_switch.g_output[1].held[64]``, both near the mean.
+
+==================================  ==================  ==================
+Part of the path                    Router              Sign-off
+==================================  ==================  ==================
+Launch clock at the register        230.2 ps            226.8 ps
+Data arrival at the port            363.0 ps            357.9 ps
+Reference arrival, as taken         164.4 ps (early)    197.6 ps (late)
+Clock reconvergence pessimism       +6.5 ps             0
+Required time                       331.8 ps            358.6 ps
+Slack                               -31.1 ps            +0.7 ps
+==================================  ==================  ==================
+
+Both timers propagate the same tree, and the drivers, the 4 fF loads, the
+5% derates and the SS libraries are the same. Read with sign-off's own SPEF,
+the router's timer gives 357.8 ps of arrival, within 0.1 ps of sign-off.
+Three differences remain:
+
+* Sign-off's timer takes the reference register's late arrival for the
+  capture at an output, the same side as the launch, so no pessimism is
+  removed. The router takes the early arrival and credits the part of the
+  tree that the launch shares. That is 26.8 ps of the 31.8 ps gap on this
+  path.
+* The router's own extraction gives 4 to 8% more capacitance on the clock
+  nets than sign-off's, which makes this path 5.1 ps later (3.4 ps of it in
+  the launch clock). It applies to register paths alike and was left.
+* The ECO times SS and FF together, so the register that the SDC picks as
+  nearest the mean differs from sign-off's, which picks at one corner. On the
+  routed database the two picks arrive late at 200.4 and 198.9 ps.
+
+Sign-off's reading is the less cautious one, since it takes the register
+outside to capture at the late arrival of the reference. Flat timing across
+the hierarchy times these paths against the top's real capture registers.
+
+The ECO no longer sets the false paths. After each reading of the
+constraints it lists the output budgets as the timer holds them and sets
+every late budget again from the clock edge, less the late arrival of its
+reference register at SS. Early budgets keep their reference pin, on which
+the router is the stricter (24.1 ps of output hold at FF, against sign-off's
+39.0 ps). One value serves both corners, so the ECO reads output setup at FF
+about 88 ps easier than sign-off, which has 67.2 ps there. The step stops
+with an error on a budget line that it cannot read, on a flag that it does
+not count (seen with ``-clock_fall`` added by hand) and where no output
+budget counts from a reference pin (seen on the placed database).
+
+The tile was rebuilt from the release's routed database (``5_3_eco`` on),
+and ``signoff run signoff/rqn_tile.toml --only timing`` (out
+``build/signoff/tile_eco``) read it. The whole sign-off run then ended
+(out ``build/signoff/tile_full_eco``)::
+
+    SIGNOFF PASS rqn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+==================================  ======================  ======================
+Figure (sign-off)                   Outputs left out        Outputs counted
+==================================  ======================  ======================
+Setup WNS, func, SS                 +0.7 ps                 +3.3 ps
+Setup TNS, func, SS                 0                       0
+Setup WNS, func, FF                 +67.2 ps                +67.2 ps
+Hold, func, SS                      +6.8 ps                 +7.1 ps
+Hold, func, FF                      +4.39 ps                +4.43 ps
+Worst output setup, SS              +0.7 ps                 +6.6 ps
+Clock-delay buffers                 25                      23
+Clock skew, port skew at SS         54.8 ps, 38.9 ps        54.8 ps, 38.9 ps
+Cells placed, cell area             24,390, 4,332 um2       24,386, 4,332 um2
+==================================  ======================  ======================
+
+The worst setup path is now ``lnk_1_flit[48]`` into its FIFO head flop.
+Before repair the ECO reads -13.8 ps and -0.36 ns in all, where it read
+-24.9 ps and -9.8 ns with the outputs counted the old way. On the new final
+layout the router, counting as the ECO does, stays 1.6 to 2.6 ps below
+sign-off on the worst outputs:
+
+==================  ===============  ==================  ==========
+Port                Router, as read  Router, as the ECO  Sign-off
+==================  ===============  ==================  ==========
+``mo_2_flit[47]``   -24.7 ps         +4.9 ps             +6.6 ps
+``mo_2_flit[91]``   -22.6 ps         +7.1 ps             +9.4 ps
+``mo_7_flit[6]``    -3.7 ps          +20.0 ps            +22.6 ps
+==================  ===============  ==================  ==========
+
+The clock tree, global route and route stages and the final stage's report
+still read the outputs the router's way, so ``6_final.rpt`` shows -24.7 ps
+where sign-off passes. The top was not rebuilt on the new tile views, so
+flat timing across the hierarchy has not read this layout.
 
 Not checked
 -----------

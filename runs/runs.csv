@@ -27,3 +27,4 @@ release_rqn_tile,rqn_tile,6_final,0.7,0.0,4.4,0,0,4332,24390
 release_warbler_rqn,warbler_rqn,6_1_final,7.1,0.0,10.1,0,0,19892,135126
 warbler_rqn_ir_straps10,warbler_rqn,6_1_final,0.0,0.0,9.2,0,not run,,
 warbler_rqn_ir_straps10_sram_grid,warbler_rqn,6_1_final,0.0,0.0,8.7,0,not run,,
+rqn_tile_eco_outputs,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
