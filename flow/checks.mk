@@ -48,3 +48,20 @@ check-floorplan: $(BUILD)/rqn_tile/3_1_place_gp.odb $(BUILD)/warbler_rqn/3_1_pla
 	$(PYTHON) scripts/check_floorplan.py warbler_rqn --def $(BUILD)/warbler_rqn/3_1_place_gp.def \
 	  --lef $(BUILD)/rqn_tile/views/rqn_tile.lef || status=1; \
 	exit $$status
+
+# Run every bench run on the final netlists of both levels. The netlists are
+# read as they stand, with no rule to build them, so that the copies of
+# another build can be given.
+GATEBENCH_TOP_NETLIST ?= $(BUILD)/warbler_rqn/6_1_final.v
+GATEBENCH_TILE_NETLIST ?= $(BUILD)/rqn_tile/6_final.v
+GATEBENCH_SEED ?= 1
+GATEBENCH_FLAGS ?=
+GATEBENCH_INPUTS = --top-netlist $(GATEBENCH_TOP_NETLIST) --tile-netlist $(GATEBENCH_TILE_NETLIST)
+
+.PHONY: gatebench gatebench-cases
+gatebench:
+	$(CHECK_SIM) $(PYTHON) scripts/gate_bench.py $(GATEBENCH_INPUTS) --seed $(GATEBENCH_SEED) \
+	  --work $(CHECK_DIR)/gatebench $(GATEBENCH_FLAGS)
+
+gatebench-cases:
+	$(CHECK_SIM) $(PYTHON) tests/cases/gatebench/run_cases.py $(GATEBENCH_INPUTS) --work $(CHECK_DIR)/gatebench_cases
