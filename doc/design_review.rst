@@ -23,8 +23,9 @@ RTL, and its mutant check catches 28 of 30 mutants over all modules and 20
 of 20 in control logic. The two mutants that survive
 are a stuck bit of VG_COUNT that only a count past 2^24 would show, and a
 stuck bit of the arrival metadata in the SRAM, which no port shows. Sign-off's gate
-simulation passes the same runs on the synthesized netlists. No bench run
-has been made on the routed netlists.
+simulation passes the same runs on the synthesized and final netlists of
+each level, and ``make gatebench`` passes them on the final netlists of both
+levels together (``runs/gatebench.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -1690,9 +1690,12 @@ twelve runs. It catches 29 of 30 mutants over all modules and 20 of 20 in
 control logic. The one left is a stuck bit in the tile's clamp of a zero
 reorder limit, which the top never drives (see Credit limits).
 
-Sign-off's gate simulation check runs all twelve runs on the synthesized
-netlist of each level and passes them. No bench run has been made on the
-routed netlists, which the scan shift and four-state reset checks read.
+Sign-off's gate simulation check passes all twelve runs on the synthesized
+and final netlists of each level, with the other level as its RTL.
+``make gatebench`` runs them on the final netlists of both levels together,
+with every cell's flops and latches started from a random state. They pass
+there with 7.403 requests a cycle and 7 cycles of zero-load latency on the
+release build's netlists (``runs/gatebench.rst``).
 
 Weaknesses and open items
 =========================
