@@ -9,7 +9,7 @@ ci:
 # the target fails if any did.
 signoff:
 	@failed=0; \
-	for goal in signoff-tile signoff-top check-floorplan check-scan check-xprop-netlist targets; do \
+	for goal in signoff-tile signoff-top check-floorplan check-scan check-xprop-netlist gatebench targets; do \
 	  echo "signoff: make $$goal"; \
 	  $(MAKE) $$goal CHECK_TILE_STAGE=6_final CHECK_TOP_STAGE=6_1_final || { echo "signoff: $$goal failed"; failed=1; }; \
 	done; \

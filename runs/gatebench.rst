@@ -214,5 +214,5 @@ Not run or not checked
   timing checks and the flat timing of ``make targets``.
 * Scan is held off (``scan_en`` and ``test_mode`` at 0). The chains are
   checked by ``make check-scan``.
-* ``make signoff`` does not run the target, and CI does not either, because
-  CI builds no final netlist.
+* CI does not run the target, because it builds no final netlist.
+  ``make signoff`` runs it after the project's scan and reset checks.
