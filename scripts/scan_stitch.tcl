@@ -48,6 +48,44 @@ proc output_net {inst} {
   return $net
 }
 
+# Order of a strip whose chain starts and ends on one edge. The chain runs
+# away from the edge through the half of the strip nearer its input and
+# back through the other half, snaking through bands of four rows across
+# each half, so that its first and last flops both lie near the edge.
+proc edge_snake {share across in_x in_y row_band} {
+  set lengthwise [expr {3 - $across}]
+  set port_across [expr {$across == 1 ? $in_x : $in_y}]
+  set port_edge [expr {$across == 1 ? $in_y : $in_x}]
+
+  # Halves across the strip, the one nearer the input first
+  set sorted [lsort -integer -index $across $share]
+  set low [lindex $sorted 0 $across]
+  set high [lindex $sorted end $across]
+  if {abs($port_across - $high) < abs($port_across - $low)} {
+    set sorted [lreverse $sorted]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+
+  # Bands by distance from the edge, outward in the first half and back in the second
+  set order {}
+  foreach flops $halves outward {1 0} {
+    set banded {}
+    foreach place $flops {
+      set band [expr {int(abs([lindex $place $lengthwise] - $port_edge) / $row_band)}]
+      set key [lindex $place $across]
+      if {$band % 2} {
+        set key [expr {-$key}]
+      }
+      lappend banded [list [expr {$outward ? $band : -$band}] $key [lindex $place 0]]
+    }
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
+      lappend order [lindex $entry 2]
+    }
+  }
+  return $order
+}
+
 # Scan flops by clock
 set flops_by_clock {}
 foreach inst [$stitch_block getInsts] {
@@ -86,17 +124,26 @@ dict for {clock chains} $scan_chains {
     lappend ends [list $in_term $out_term {*}[centre [$in_term getBBox]] {*}[centre [$out_term getBBox]]]
   }
 
-  # Strips run from the scan inputs towards the outputs
+  # Strips run from the scan inputs towards the outputs, or, where both
+  # ends of a chain sit side by side on one edge, away from that edge
   lassign [lindex $ends 0] - - in_x in_y out_x out_y
   set upright [expr {abs($in_y - $out_y) >= abs($in_x - $out_x)}]
-  set across [expr {$upright ? 2 : 3}]
-  set ends [lsort -integer -index $across $ends]
+  set die [$stitch_block getDieArea]
+  set one_edge [expr {hypot($in_x - $out_x, $in_y - $out_y) < 0.05 * min([$die dx], [$die dy])}]
+  if {$one_edge} {
+    set to_horizontal [expr {min($in_y - [$die yMin], [$die yMax] - $in_y)}]
+    set to_vertical [expr {min($in_x - [$die xMin], [$die xMax] - $in_x)}]
+    set strip_axis [expr {$to_horizontal <= $to_vertical ? 1 : 2}]
+  } else {
+    set strip_axis [expr {$upright ? 1 : 2}]
+  }
+  set ends [lsort -integer -index [expr {$strip_axis + 1}] $ends]
   set places {}
   foreach inst $flops {
     lassign [centre [$inst getBBox]] x y
     lappend places [list $inst $x $y]
   }
-  set places [lsort -integer -index [expr {$upright ? 1 : 2}] $places]
+  set places [lsort -integer -index $strip_axis $places]
 
   # Equal shares, snaking through bands of four rows
   set count [llength $chains]
@@ -104,20 +151,23 @@ dict for {clock chains} $scan_chains {
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $ends $chain] in_term out_term in_x in_y out_x out_y
     set share [lrange $places [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set along [expr {$upright ? 2 : 1}]
-    set sideways [expr {$upright ? 1 : 2}]
-    set start [expr {$upright ? $in_y : $in_x}]
-    set finish [expr {$upright ? $out_y : $out_x}]
-    set banded {}
-    foreach place $share {
-      set band [expr {int(abs([lindex $place $along] - $start) / $row_band)}]
-      set key [lindex $place $sideways]
-      if {$band % 2} {
-        set key [expr {-$key}]
+    if {$one_edge} {
+      set order [edge_snake $share $strip_axis $in_x $in_y $row_band]
+    } else {
+      set along [expr {$upright ? 2 : 1}]
+      set sideways [expr {$upright ? 1 : 2}]
+      set start [expr {$upright ? $in_y : $in_x}]
+      set banded {}
+      foreach place $share {
+        set band [expr {int(abs([lindex $place $along] - $start) / $row_band)}]
+        set key [lindex $place $sideways]
+        if {$band % 2} {
+          set key [expr {-$key}]
+        }
+        lappend banded [list $band $key [lindex $place 0]]
       }
-      lappend banded [list $band $key [lindex $place 0]]
+      set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }]
     }
-    set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }]
 
     # Scan input to the first flop, each flop to the next, the last to the output
     set in_net [$in_term getNet]
