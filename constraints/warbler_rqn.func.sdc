@@ -58,10 +58,10 @@ set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
-# Test ports, half a period of their own clock. Chain 39 is the AHB chain.
+# Test ports, half a period of their own clock. Chain 42 is the AHB chain.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 39} {incr chain} {
+for {set chain 0} {$chain < 42} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -70,10 +70,10 @@ set_input_delay {*}$core_outside -max 471.5 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_output_delay {*}$core_outside -max 471.5 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ahb_outside -max 1250 [get_ports {scan_in[39]}]
-set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$ahb_outside -max 1250 [get_ports {scan_out[39]}]
-set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[39]}]
+set_input_delay {*}$ahb_outside -max 1250 [get_ports {scan_in[42]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[42]}]
+set_output_delay {*}$ahb_outside -max 1250 [get_ports {scan_out[42]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[42]}]
 
 # Core reset
 # rst_n is asynchronous. The input delay only marks it as a core-clock input

@@ -291,11 +291,16 @@ levels together (``runs/gatebench.rst``).
        more, so a shift pattern takes about 45% longer than with chains
        of the tile's length.
      - medium
-     - None. The top keeps its 8 chains, so that the die keeps 40 scan
-       ports.
-     - Scan shift simulation through every chain of the placed netlists.
-     - Open. The scan shift simulation passes on all 40 chains at these
-       lengths.
+     - The top has ten ``clk`` chains of its own and keeps one on
+       ``hclk``, so the die has 43 scan ports. Each chain of the top is
+       stitched out from the south edge and back, so that its ports need
+       no long wire.
+     - Scan shift simulation through every chain of the placed netlists,
+       with the balance item that fails a top chain longer than every tile
+       chain.
+     - Closed on the top's global placement (run record of the scan
+       chains): ten chains of 1,630 or 1,631 flops and one of 151, all 43
+       shifted, longest chain 1,640 flops in the tiles.
    * - 19
      - With the tile-chain ports beside their tiles, the chip side must
        route its scan wires to 64 ports along both long edges of the die,

@@ -119,12 +119,12 @@ or 1 (right column, tiles 4 to 7).
      - Test controls, south edge, both 0 in functional mode
    * - ``scan_in``
      - in
-     - [39:0]
+     - [42:0]
      - Scan chain inputs. Bits 31:0 at the die edge beside their tile, bits
-       39:32 at the south edge
+       42:32 at the south edge
    * - ``scan_out``
      - out
-     - [39:0]
+     - [42:0]
      - Scan chain outputs, placed as ``scan_in``
 
 Link ports
@@ -743,9 +743,9 @@ Test ports
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are both 0. In mode
 ``shift`` both are 1, and both clocks run at 100 MHz. ``scan_in[4t+j]`` and
-``scan_out[4t+j]`` carry chain j of tile t, bits 38 to 32 the top's own
-``clk`` chains, and bit 39 its ``hclk`` chain. The ports of the tile chains
-sit at the die edge beside their tile, and bits 39 to 32 at the south edge
+``scan_out[4t+j]`` carry chain j of tile t, bits 41 to 32 the top's own
+``clk`` chains, and bit 42 its ``hclk`` chain. The ports of the tile chains
+sit at the die edge beside their tile, and bits 42 to 32 at the south edge
 with ``scan_en`` and ``test_mode``. While ``test_mode`` is 1, the core reset
 bypasses its synchronizer, so that ``rst_n`` controls the reset in scan
 capture through the reset pipeline alone.

@@ -95,7 +95,7 @@ package's.
      - 4
      - Scan chains in each tile
    * - ``SCAN_CHAINS_TOP``
-     - 40
+     - 43
      - Scan ports of the top
 
 Flit
@@ -964,9 +964,9 @@ The design has full scan with the ASAP7 scan flops, and the clock gates are
 ICG cells whose test enable is ``scan_en``, so every flop is clocked in shift.
 Every chain stays within one clock domain, and no chain ends on the first
 stage of a synchronizer. Each tile has four chains. The top brings them and
-its own chains to 40 scan ports. The ports of the 32 tile chains sit at the
-die edge beside their own tile, and those of the top's own chains, with
-``scan_en`` and ``test_mode``, at the south end of the spine.
+its own eleven chains to 43 scan ports. The ports of the 32 tile chains sit
+at the die edge beside their own tile, and those of the top's own chains,
+with ``scan_en`` and ``test_mode``, at the south end of the spine.
 
 .. list-table::
    :header-rows: 1
@@ -976,19 +976,29 @@ die edge beside their own tile, and those of the top's own chains, with
      - Chain
    * - ``scan_in[4t+j]``, ``scan_out[4t+j]``
      - Chain j (0 to 3) of tile t (0 to 7)
-   * - ``scan_in[38:32]``, ``scan_out[38:32]``
+   * - ``scan_in[41:32]``, ``scan_out[41:32]``
      - The top's own ``clk`` chains
-   * - ``scan_in[39]``, ``scan_out[39]``
+   * - ``scan_in[42]``, ``scan_out[42]``
      - The top's ``hclk`` chain
 
-The chains are stitched after placement. On the placed netlists the scan
-shift simulation finds four chains of 1,640 flops in each tile, seven top
-chains of about 2,384 flops on ``clk`` and one of 151 on ``hclk``, and shifts
-a pattern through all 40. A ``clk`` chain of the top is about 45% longer
-than a tile chain, so a shift pattern takes 2,384 cycles (about 24 us at
-100 MHz) where the tile chains alone would need 1,640. The top was kept at
-eight chains of its own when the merge inputs grew, so that the die keeps 40
-scan ports, and this imbalance is left open.
+The shift time of the die is set by its longest chain, so the top has as
+many ``clk`` chains as keep each one within the 1,640 flops of a tile chain.
+The top holds 16,306 ``clk`` flops, and 16,306 / 1,640 rounds up to ten
+chains of at most 1,631 flops. Its 151 ``hclk`` flops form one chain. A
+shift pattern then takes 1,640 cycles (16.4 us at 100 MHz), set by the tile
+chains. Ten chains hold at most 16,400 flops, so a synthesis that keeps more
+``clk`` flops at the top needs an eleventh chain. The scan shift simulation
+(``scripts/scan_shift.py --balance``) fails when a chain of the top's own is
+longer than every tile chain.
+
+The chains are stitched after the first global placement. Each chain of the
+top takes a strip of the die that runs north from its ports, goes out through
+the half of the strip nearer its ``scan_in`` port and comes back through the
+other half, so that its first and last flops lie near the south edge. On the
+placed netlists the scan shift simulation finds four chains of 1,640 flops in
+each tile, ten top chains of 1,630 or 1,631 flops on ``clk`` and one of 151
+on ``hclk``, and shifts a pattern through all 43 (see the run record of the
+scan chains).
 
 A tile-chain port at the south end of the spine missed its functional budget
 of half the core period by about 200 ps on the wire of about 500 um to the
@@ -1707,8 +1717,6 @@ These points are known and not yet closed.
 * The two mutants that survive are left open. A count of 2^24 takes about
   17 million transfers at one output, far beyond the testbench's time, and
   the arrival metadata never reaches a port.
-* The top's seven ``clk`` chains are about 45% longer than the tile chains
-  (see Scan).
 * A transition of ``scan_en`` between shift and capture is not timed (see
   Top boundary).
 * The top's own logic synthesizes to 34,357 to 45,641 cells, above the

@@ -12,7 +12,8 @@ CHECK_SIM = SIM_RUN="$(SIM_RUN)" THREADS=$(THREADS)
 .PHONY: check-scan check-scan-tile check-scan-top check-scan-cases
 .PHONY: check-xprop check-xprop-netlist check-xprop-cases
 
-# Shift a pattern through every chain of each level
+# Shift a pattern through every chain of each level. At the top, no chain of
+# its own may be longer than a tile chain.
 check-scan: check-scan-tile check-scan-top
 
 check-scan-tile: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb
@@ -21,7 +22,7 @@ check-scan-tile: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb
 
 check-scan-top: $(BUILD)/rqn_tile/$(CHECK_TILE_STAGE).odb $(BUILD)/warbler_rqn/$(CHECK_TOP_STAGE).odb
 	$(CHECK_SIM) $(PYTHON) scripts/scan_shift.py warbler_rqn --netlist $(CHECK_TOP_NETLIST) \
-	  --netlist $(CHECK_TILE_NETLIST) --model models/fakeregfile_64x64.sv --work $(CHECK_DIR)/scan/warbler_rqn
+	  --netlist $(CHECK_TILE_NETLIST) --model models/fakeregfile_64x64.sv --balance --work $(CHECK_DIR)/scan/warbler_rqn
 
 check-scan-cases:
 	$(CHECK_SIM) $(PYTHON) tests/cases/scan/run_cases.py

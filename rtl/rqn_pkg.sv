@@ -24,7 +24,7 @@ package rqn_pkg;
 
   // Scan
   localparam int SCAN_CHAINS_TILE = 4;
-  localparam int SCAN_CHAINS_TOP = 40;
+  localparam int SCAN_CHAINS_TOP = 43;
 
   // Flit fields
   localparam int DATA_LSB = 64;

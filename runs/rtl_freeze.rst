@@ -46,4 +46,15 @@ the 165.048 um spine, sized from the tile abstract in
 Changes after the freeze
 ------------------------
 
-None.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Reason
+   * - ``SCAN_CHAINS_TOP`` from 40 to 43, so that the top has ten ``clk``
+       chains of its own. The testbench drives the wider ``scan_in``. No
+       logic changes, and the tile synthesizes to the same netlist as before.
+     - Design review row 18: the top's seven ``clk`` chains of 2,330 flops
+       set the shift time of the die, against 1,640 in a tile chain
+       (``runs/warbler_rqn_scan_chains.rst``).

@@ -28,3 +28,7 @@ release_warbler_rqn,warbler_rqn,6_1_final,7.1,0.0,10.1,0,0,19892,135126
 warbler_rqn_ir_straps10,warbler_rqn,6_1_final,0.0,0.0,9.2,0,not run,,
 warbler_rqn_ir_straps10_sram_grid,warbler_rqn,6_1_final,0.0,0.0,8.7,0,not run,,
 rqn_tile_eco_outputs,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
+warbler_rqn_scan_slabs,warbler_rqn,3_1_place_gp,-15.3,-58.8,4.6,not routed,not run,16819,159272
+warbler_rqn_scan_slab_snake,warbler_rqn,3_1_place_gp,-81.9,-416.8,34.2,not routed,not run,16277,153367
+warbler_rqn_scan_strip_snake,warbler_rqn,3_1_place_gp,-74.9,-74.9,-5.3,not routed,not run,16253,151970
+warbler_rqn_scan_chains,warbler_rqn,3_1_place_gp,-63.6,-219.3,-7.0,not routed,not run,16116,149283

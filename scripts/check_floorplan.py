@@ -28,7 +28,7 @@ CLOCK_PIN_TOLERANCE = 0.02
 
 EDGE_TOLERANCE = 0.05
 TILE_CHAINS = 4
-TOP_OWN_CHAINS = {**{chain: "clk" for chain in range(32, 39)}, 39: "hclk"}
+TOP_OWN_CHAINS = {**{chain: "clk" for chain in range(32, 42)}, 42: "hclk"}
 
 HELP_EPILOG = """
 At the tile, it checks the starting utilization against 52% (one point
@@ -37,8 +37,8 @@ the edge and layer of every port, the routing layers and the four scan chains
 on clk. At the top, it checks the tile columns, their mirroring and channels
 (12 um at most), the 16 SRAMs (in the spine, pins towards its middle, rows and
 cells clear of sram_halo), the edge of every port, the routing layers, the
-tile chains through the top and its own eight chains (32 to 38 on clk, 39 on
-hclk).
+tile chains through the top and its own eleven chains (32 to 41 on clk, 42
+on hclk).
 
 The check reads the level's DEF, the platform LEFs of ASAP7 (from
 $PLATFORM_DIR/lef or $FLOW_HOME/platforms/asap7/lef), the tile abstract for the

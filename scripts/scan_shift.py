@@ -32,7 +32,9 @@ the netlist in shift mode (scan_en = 1, test_mode = 1, every clock at 10 ns)
 from an unknown state. Chain k must show its pattern at scan_out[k] first
 after exactly its traced length in cycles, with the traced inversion, and be
 unknown until then. Every scan flop must lie on exactly one chain, and every
-flop of a chain must have one clock.
+flop of a chain must have one clock. With --balance, no chain that stays
+within the level may be longer than the longest chain through a hardened
+block, so that the blocks and not the level set the shift time.
 
 At the top, the tile netlist of the same stage stands for each tile and
 models/fakeregfile_64x64.sv for each SRAM. Kit cells are modelled from the
@@ -42,7 +44,7 @@ Run from the project's root, with the simulator hook in SIM_RUN or
 --simulator (make sets it from tools/tools.mk):
 
   scripts/scan_shift.py rqn_tile
-  scripts/scan_shift.py warbler_rqn --stage 3_place
+  scripts/scan_shift.py warbler_rqn --stage 3_place --balance
 
 tests/cases/scan/run_cases.py runs the check on small netlists, one good
 and one broken in each way, and expects each to fail where it is broken.
@@ -561,6 +563,8 @@ def main():
     parser.add_argument("--simulator", help="simulator hook, else SIM_RUN")
     parser.add_argument("--work", help="scratch folder, else build/checks/scan/TOP")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--balance", action="store_true",
+                        help="fail when a chain of the level's own is longer than every chain through a block")
     args = parser.parse_args()
 
     started = time.time()
@@ -690,6 +694,22 @@ def main():
     problems += [f"{len(plain)} flops without scan ({', '.join(plain[:4])})"] if plain else []
     item("scan flops on one chain each", not problems,
          f"{total} scan flops ({len(own)} own)" + ("; " + "; ".join(problems) if problems else ""))
+
+    # Chains of the level's own against the chains through blocks
+    if args.balance:
+        block_lengths = [chain_length(chain) for chain in traces.values() if chain.blocks]
+        own_lengths = {index: chain_length(chain) for index, chain in traces.items() if not chain.blocks}
+        if not block_lengths:
+            item("chain balance", False, f"no chain of {args.top} passes through a hardened block")
+        else:
+            limit = max(block_lengths)
+            longer = [f"scan_out[{index}] has {length}" for index, length in own_lengths.items() if length > limit]
+            shown = sorted(own_lengths.values())
+            detail = (f"{len(own_lengths)} own chains of {shown[0]} to {shown[-1]} flops, "
+                      f"{len(block_lengths)} through blocks of at most {limit}") if shown else "no own chains"
+            if longer:
+                detail += "; longer: " + ", ".join(longer[:6])
+            item("chain balance", not longer, detail)
 
     print(f"scan: {args.top} took {time.time() - started:.1f} s")
     print(f"{passed} passed, {failed} failed")

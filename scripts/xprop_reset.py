@@ -16,6 +16,7 @@ TOP = "warbler_rqn"
 LINKS = 16
 VAULT_GROUPS = 8
 COLUMNS = 2
+SCAN_PORTS = 43
 
 # Minimum reset lengths, and the edge at which each reset reaches the outputs
 CORE_RESET_CYCLES = 16
@@ -161,7 +162,7 @@ def write_bench(path, idle):
         "  wire ahb_hreadyout;",
         "  wire ahb_hresp;",
         "  wire [31:0] ahb_hrdata;",
-        "  wire [39:0] scan_out;",
+        f"  wire [{SCAN_PORTS - 1}:0] scan_out;",
     ]
     for link in range(LINKS):
         lines.append(f"  wire lnk_{link}_credit;")

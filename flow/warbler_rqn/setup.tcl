@@ -143,9 +143,10 @@ set hold_margin 8
 # GDS merge. The kit's SRAM view has no layout.
 set gds_allow_empty [list $sram_cell]
 
-# Scan, by clock: chains 32 to 38 of the core clock and 39 of the AHB clock
+# Scan, by clock: chains 32 to 41 of the core clock and 42 of the AHB clock.
+# Ten core chains keep each one at or below the 1,640 flops of a tile chain.
 set scan_enable scan_en
-set scan_chains [dict create clk {} hclk [list [list {scan_in[39]} {scan_out[39]}]]]
-for {set chain 32} {$chain <= 38} {incr chain} {
+set scan_chains [dict create clk {} hclk [list [list {scan_in[42]} {scan_out[42]}]]]
+for {set chain 32} {$chain <= 41} {incr chain} {
   dict lappend scan_chains clk [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }

@@ -26,7 +26,8 @@ for group in range(8):
     low_y, high_y = (140000, 100000) if group < 4 else (20000, 60000)
     components.append(f"    - u_vault_group_{group}.u_sram_high.u_macro fakeregfile_64x64 + FIXED ( {x} {high_y} ) {orient} ;")
     components.append(f"    - u_vault_group_{group}.u_sram_low.u_macro fakeregfile_64x64 + FIXED ( {x} {low_y} ) {orient} ;")
-flops = [f"u_vault_group_{k}.release_valid" for k in range(7)] + ["u_ahb_regs.hash_seed_0"]
+flops = [f"u_vault_group_{k}.release_valid" for k in range(8)] + [f"u_vault_group_{k}.output_valid" for k in range(2)]
+flops.append("u_ahb_regs.hash_seed_0")
 for k, name in enumerate(flops):
     components.append(f"    - {name} SDFHx1_ASAP7_75t_R + PLACED ( {22032 + k * 1620} 54000 ) N ;")
 components.append("    - input1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 40032 180090 ) FS ;")
@@ -40,8 +41,8 @@ def pin(name, direction, layer, x, y):
     pins.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n      + PORT\n        + LAYER {layer} {rect}\n        + FIXED ( {x} {y} ) N ;")
 
 south = ["clk", "hclk", "rst_n", "ahb_hsel", "scan_en", "test_mode", "vg_4_valid", "vg_7_flit[0]"]
-south += [f"scan_in[{i}]" for i in range(32, 40)] + [f"scan_out[{i}]" for i in range(32, 40)]
-outputs = {"vg_4_valid", "vg_7_flit[0]"} | {f"scan_out[{i}]" for i in range(40)}
+south += [f"scan_in[{i}]" for i in range(32, 43)] + [f"scan_out[{i}]" for i in range(32, 43)]
+outputs = {"vg_4_valid", "vg_7_flit[0]"} | {f"scan_out[{i}]" for i in range(43)}
 for k, name in enumerate(south):
     pin(name, "OUTPUT" if name in outputs else "INPUT", "M5", 26000 + k * 576, 42)
 
@@ -65,9 +66,9 @@ emit("END PINS")
 
 nets = []
 tiles = " ".join(f"( u_tile_{t} clk )" for t in range(8))
-clocked = " ".join(f"( {name} CLK )" for name in flops[:7])
+clocked = " ".join(f"( {name} CLK )" for name in flops[:-1])
 nets.append(f"    - clk ( PIN clk ) {tiles} {clocked} + USE SIGNAL ;")
-nets.append(f"    - hclk ( PIN hclk ) ( {flops[7]} CLK ) + USE SIGNAL ;")
+nets.append(f"    - hclk ( PIN hclk ) ( {flops[-1]} CLK ) + USE SIGNAL ;")
 nets.append("    - scan_en ( PIN scan_en ) " + " ".join(f"( {name} SE )" for name in flops) + " + USE SIGNAL ;")
 for t in range(8):
     for j in range(4):
@@ -99,8 +100,8 @@ variants = {
                              "u_vault_group_0.u_sram_high.u_macro fakeregfile_64x64 + FIXED ( 26000 100000 ) N")],
     "top_keepout.def": [("u_vault_group_4.u_sram_high.u_macro fakeregfile_64x64 + FIXED ( 26000 60000 ) FN",
                          "u_vault_group_4.u_sram_high.u_macro fakeregfile_64x64 + FIXED ( 26000 56000 ) FN")],
-    "top_chain_clock.def": [("( u_vault_group_6.release_valid CLK ) + USE SIGNAL ;\n    - hclk ( PIN hclk ) ( u_ahb_regs.hash_seed_0 CLK )",
-                             "( u_ahb_regs.hash_seed_0 CLK ) + USE SIGNAL ;\n    - hclk ( PIN hclk ) ( u_vault_group_6.release_valid CLK )")],
+    "top_chain_clock.def": [("( u_vault_group_1.output_valid CLK ) + USE SIGNAL ;\n    - hclk ( PIN hclk ) ( u_ahb_regs.hash_seed_0 CLK )",
+                             "( u_ahb_regs.hash_seed_0 CLK ) + USE SIGNAL ;\n    - hclk ( PIN hclk ) ( u_vault_group_1.output_valid CLK )")],
     "top_scan_port_south.def": [("+ LAYER M4 ( -42 -12 ) ( 42 12 )\n        + FIXED ( 42 154000 ) N", "+ LAYER M5 ( -12 -42 ) ( 12 42 )\n        + FIXED ( 60000 42 ) N")],
 }
 here = os.path.dirname(os.path.abspath(__file__))

@@ -7,7 +7,7 @@ DIEAREA ( 0 0 ) ( 104000 194000 ) ;
 ROW ROW_0 asap7sc7p5t 22032 10260 N DO 1110 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 22032 54000 N DO 1110 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 22032 180090 FS DO 1110 BY 1 STEP 54 0 ;
-COMPONENTS 33 ;
+COMPONENTS 36 ;
     - u_tile_0 rqn_tile + FIXED ( 2000 152000 ) N ;
     - u_tile_1 rqn_tile + FIXED ( 2000 102000 ) N ;
     - u_tile_2 rqn_tile + FIXED ( 2000 52000 ) N ;
@@ -39,10 +39,13 @@ COMPONENTS 33 ;
     - u_vault_group_4.release_valid SDFHx1_ASAP7_75t_R + PLACED ( 28512 54000 ) N ;
     - u_vault_group_5.release_valid SDFHx1_ASAP7_75t_R + PLACED ( 30132 54000 ) N ;
     - u_vault_group_6.release_valid SDFHx1_ASAP7_75t_R + PLACED ( 31752 54000 ) N ;
-    - u_ahb_regs.hash_seed_0 SDFHx1_ASAP7_75t_R + PLACED ( 33372 54000 ) N ;
+    - u_vault_group_7.release_valid SDFHx1_ASAP7_75t_R + PLACED ( 33372 54000 ) N ;
+    - u_vault_group_0.output_valid SDFHx1_ASAP7_75t_R + PLACED ( 34992 54000 ) N ;
+    - u_vault_group_1.output_valid SDFHx1_ASAP7_75t_R + PLACED ( 36612 54000 ) N ;
+    - u_ahb_regs.hash_seed_0 SDFHx1_ASAP7_75t_R + PLACED ( 38232 54000 ) N ;
     - input1 BUFx2_ASAP7_75t_R + SOURCE TIMING + PLACED ( 40032 180090 ) FS ;
 END COMPONENTS
-PINS 96 ;
+PINS 102 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
@@ -107,38 +110,62 @@ PINS 96 ;
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 34640 42 ) N ;
-    - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_in[40] + NET scan_in[40] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 35216 42 ) N ;
-    - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_in[41] + NET scan_in[41] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 35792 42 ) N ;
-    - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_in[42] + NET scan_in[42] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 36368 42 ) N ;
-    - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[32] + NET scan_out[32] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 36944 42 ) N ;
-    - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[33] + NET scan_out[33] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 37520 42 ) N ;
-    - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[34] + NET scan_out[34] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 38096 42 ) N ;
-    - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[35] + NET scan_out[35] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 38672 42 ) N ;
-    - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
+    - scan_out[36] + NET scan_out[36] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -42 ) ( 12 42 )
         + FIXED ( 39248 42 ) N ;
+    - scan_out[37] + NET scan_out[37] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 39824 42 ) N ;
+    - scan_out[38] + NET scan_out[38] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 40400 42 ) N ;
+    - scan_out[39] + NET scan_out[39] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 40976 42 ) N ;
+    - scan_out[40] + NET scan_out[40] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 41552 42 ) N ;
+    - scan_out[41] + NET scan_out[41] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 42128 42 ) N ;
+    - scan_out[42] + NET scan_out[42] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -42 ) ( 12 42 )
+        + FIXED ( 42704 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
@@ -428,10 +455,10 @@ PINS 96 ;
         + LAYER M4 ( -42 -12 ) ( 42 12 )
         + FIXED ( 103958 20000 ) N ;
 END PINS
-NETS 97 ;
-    - clk ( PIN clk ) ( u_tile_0 clk ) ( u_tile_1 clk ) ( u_tile_2 clk ) ( u_tile_3 clk ) ( u_tile_4 clk ) ( u_tile_5 clk ) ( u_tile_6 clk ) ( u_tile_7 clk ) ( u_vault_group_0.release_valid CLK ) ( u_vault_group_1.release_valid CLK ) ( u_vault_group_2.release_valid CLK ) ( u_vault_group_3.release_valid CLK ) ( u_vault_group_4.release_valid CLK ) ( u_vault_group_5.release_valid CLK ) ( u_vault_group_6.release_valid CLK ) + USE SIGNAL ;
+NETS 103 ;
+    - clk ( PIN clk ) ( u_tile_0 clk ) ( u_tile_1 clk ) ( u_tile_2 clk ) ( u_tile_3 clk ) ( u_tile_4 clk ) ( u_tile_5 clk ) ( u_tile_6 clk ) ( u_tile_7 clk ) ( u_vault_group_0.release_valid CLK ) ( u_vault_group_1.release_valid CLK ) ( u_vault_group_2.release_valid CLK ) ( u_vault_group_3.release_valid CLK ) ( u_vault_group_4.release_valid CLK ) ( u_vault_group_5.release_valid CLK ) ( u_vault_group_6.release_valid CLK ) ( u_vault_group_7.release_valid CLK ) ( u_vault_group_0.output_valid CLK ) ( u_vault_group_1.output_valid CLK ) + USE SIGNAL ;
     - hclk ( PIN hclk ) ( u_ahb_regs.hash_seed_0 CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_vault_group_0.release_valid SE ) ( u_vault_group_1.release_valid SE ) ( u_vault_group_2.release_valid SE ) ( u_vault_group_3.release_valid SE ) ( u_vault_group_4.release_valid SE ) ( u_vault_group_5.release_valid SE ) ( u_vault_group_6.release_valid SE ) ( u_ahb_regs.hash_seed_0 SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_vault_group_0.release_valid SE ) ( u_vault_group_1.release_valid SE ) ( u_vault_group_2.release_valid SE ) ( u_vault_group_3.release_valid SE ) ( u_vault_group_4.release_valid SE ) ( u_vault_group_5.release_valid SE ) ( u_vault_group_6.release_valid SE ) ( u_vault_group_7.release_valid SE ) ( u_vault_group_0.output_valid SE ) ( u_vault_group_1.output_valid SE ) ( u_ahb_regs.hash_seed_0 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( input1 A ) + USE SIGNAL ;
     - net1 ( input1 Y ) ( u_tile_0 scan_in[0] ) + USE SIGNAL ;
     - scan_out[0] ( u_tile_0 scan_out[0] ) ( PIN scan_out[0] ) + USE SIGNAL ;
@@ -511,8 +538,14 @@ NETS 97 ;
     - scan_out[37] ( u_vault_group_5.release_valid QN ) ( PIN scan_out[37] ) + USE SIGNAL ;
     - scan_in[38] ( PIN scan_in[38] ) ( u_vault_group_6.release_valid SI ) + USE SIGNAL ;
     - scan_out[38] ( u_vault_group_6.release_valid QN ) ( PIN scan_out[38] ) + USE SIGNAL ;
-    - scan_in[39] ( PIN scan_in[39] ) ( u_ahb_regs.hash_seed_0 SI ) + USE SIGNAL ;
-    - scan_out[39] ( u_ahb_regs.hash_seed_0 QN ) ( PIN scan_out[39] ) + USE SIGNAL ;
+    - scan_in[39] ( PIN scan_in[39] ) ( u_vault_group_7.release_valid SI ) + USE SIGNAL ;
+    - scan_out[39] ( u_vault_group_7.release_valid QN ) ( PIN scan_out[39] ) + USE SIGNAL ;
+    - scan_in[40] ( PIN scan_in[40] ) ( u_vault_group_0.output_valid SI ) + USE SIGNAL ;
+    - scan_out[40] ( u_vault_group_0.output_valid QN ) ( PIN scan_out[40] ) + USE SIGNAL ;
+    - scan_in[41] ( PIN scan_in[41] ) ( u_vault_group_1.output_valid SI ) + USE SIGNAL ;
+    - scan_out[41] ( u_vault_group_1.output_valid QN ) ( PIN scan_out[41] ) + USE SIGNAL ;
+    - scan_in[42] ( PIN scan_in[42] ) ( u_ahb_regs.hash_seed_0 SI ) + USE SIGNAL ;
+    - scan_out[42] ( u_ahb_regs.hash_seed_0 QN ) ( PIN scan_out[42] ) + USE SIGNAL ;
     - rst_n ( PIN rst_n ) + USE SIGNAL ;
     - ahb_hsel ( PIN ahb_hsel ) + USE SIGNAL ;
     - test_mode ( PIN test_mode ) + USE SIGNAL ;

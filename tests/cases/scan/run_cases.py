@@ -12,14 +12,17 @@ CHECK = os.path.join(ROOT, "scripts", "scan_shift.py")
 WORK = os.path.join(ROOT, "build", "checks", "scan_cases")
 
 
-def case(netlist):
-    name = os.path.splitext(netlist)[0]
-    return ["scan_case", "--netlist", os.path.join(HERE, netlist), "--work", os.path.join(WORK, name)]
+def case(netlist, *extra, top="scan_case"):
+    name = os.path.splitext(netlist)[0] + ("_" + top if top != "scan_case" else "")
+    return [top, "--netlist", os.path.join(HERE, netlist), "--work", os.path.join(WORK, name), *extra]
 
 
 # List each case with its arguments, exit status and the items that must fail
 CASES = [
     ("chains as stitched", case("chains.v"), 0, []),
+    ("chains as stitched, balance held", case("chains.v", "--balance"), 0, []),
+    ("own chain longer than the block chains", case("chains_unbalanced.v", "--balance"), 1, ["chain balance"]),
+    ("balance held on a level without blocks", case("chains.v", "--balance", top="case_block"), 1, ["chain balance"]),
     ("block chain inputs crossed", case("chains_crossed.v"), 1, ["chain scan_out[2]", "chain scan_out[3]"]),
     ("scan enable of one flop tied low", case("chains_enable_low.v"), 1, ["chain scan_out[4]"]),
     ("clock gate test enable tied low", case("chains_gate_closed.v"), 1, ["chain scan_out[4]"]),
