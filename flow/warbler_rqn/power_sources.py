@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("bumps", help="feed points written by the floorplan")
     parser.add_argument("config", help="sign-off configuration to update")
-    parser.add_argument("--points-per-bump", type=int, default=5)
+    parser.add_argument("--points-per-strap", type=int, default=5, help="feed points along each strap under a pad")
     args = parser.parse_args()
 
     # Read and check the points of both rails
@@ -35,9 +35,9 @@ def main():
     if sorted(points) != ["VDD", "VSS"]:
         sys.exit(f"power_sources: {args.bumps} gives nets {sorted(points)}, not VDD and VSS")
     for net, net_points in points.items():
-        if len(net_points) % args.points_per_bump:
-            sys.exit(f"power_sources: {len(net_points)} points of {net} are no whole number of bumps")
-        print(f"power_sources: {net} fed at {len(net_points) // args.points_per_bump} bumps")
+        if len(net_points) % args.points_per_strap:
+            sys.exit(f"power_sources: {len(net_points)} points of {net} are no whole number of straps")
+        print(f"power_sources: {net} fed at {len(net_points)} points on {len(net_points) // args.points_per_strap} strap crossings of its pads")
 
     # Write the table between its two marker lines
     lines = [BEGIN + ", from the floorplan by flow/warbler_rqn/power_sources.py", "[power]"]
