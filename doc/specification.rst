@@ -1681,10 +1681,10 @@ and mutant checks, on the same runs, gave these results:
      - Result
      - Not reached or not caught
    * - Line coverage
-     - 99.2% (467 of 471)
+     - 99.2% (479 of 483)
      - The tile's clamps of a limit above its maximum (see Credit limits)
    * - Branch coverage
-     - 98.8% (165 of 167)
+     - 98.8% (169 of 171)
      - The same two clamps
    * - Mutants over all modules
      - 28 of 30 caught, and one more proved equivalent
@@ -1706,6 +1706,84 @@ and final netlists of each level, with the other level as its RTL.
 with every cell's flops and latches started from a random state. They pass
 there with 7.403 requests a cycle and 7 cycles of zero-load latency on the
 release build's netlists (``runs/gatebench.rst``).
+
+Assertions in the RTL
+---------------------
+
+Two concurrent assertions check the tile's flow control where the bench
+can't see it, and the simulator stops at the first one that fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Module
+     - Assertion
+   * - ``rqn_fifo``
+     - ``pop`` is high only while ``head_valid`` is high
+   * - ``rqn_stage1``
+     - A credit arrives at output r only while ``outstanding[r]`` is not
+       zero
+
+Each assertion is off while ``rst_n`` is low or unknown, and it judges
+nothing until ``rst_n`` has been low at two ``clk`` edges in a row. Gate
+simulation starts every register at random, and the tiles' RTL with them
+when you simulate the top's netlists. Each tile's local reset flop then
+starts at a value of its own, so at the first edge one tile can see a
+one-cycle reset that its neighbours do not see. It then takes back credits
+from middle switches that were never reset. From the second edge on, every
+tile sees the same reset, because each local flop then holds what the one
+pipeline flop in ``rqn_reset_sync`` gave at the edge before. Two flags in
+each module record the reset. They start at 0 from their declarations, only
+the assertions read them, and synthesis removes them. A legal core reset
+lasts at least 16 cycles, so the assertions judge every cycle after it.
+
+These runs checked the assertions. The two module benches are short
+Verilator benches that are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - Module benches from three random starts and from all ones, with an
+       empty FIFO popped, or a credit returned on every output, in each of
+       20 cycles before any reset
+     - No assertion fails. Without the flags, both assertions fail between
+       0 and 7 ns
+   * - The same from one random start, with ``rst_n`` low at the first
+       edge only
+     - No assertion fails. Without the flags, they fail at 1 and 2 ns
+   * - The same, after a 4-cycle reset and 200 to 300 cycles of legal
+       traffic, with one pop of the empty FIFO or one credit that is not
+       owed
+     - Each assertion fails at the next ``clk`` edge, from a random start
+       and from all ones
+   * - Sign-off bench check of the tile and the top (out
+       ``build/signoff/tile_assert`` and ``build/signoff/top_assert``)
+     - All twelve runs pass at each level
+   * - Sign-off gate simulation check of the top, with the tiles as RTL
+       (out ``build/signoff/top_assert``)
+     - 24 of 24 items pass: twelve runs on the synthesized and on the final
+       netlist, each from three random starts and from all ones. An earlier
+       run into the same folder, with the flag set at the first reset edge
+       alone, failed all twelve runs on the synthesized netlist at the third
+       edge (about 2 ns), at the credit assertion in ``u_tile_1``
+   * - Sign-off design, rtl, coverage and mutant checks of the tile and the
+       top (out ``build/signoff/tile_assert_rtl`` and
+       ``build/signoff/top_assert_rtl``)
+     - All pass. The final netlists of the release layouts are proved equal
+       to the RTL, the flags' lines and branches are all covered, and the
+       mutants drawn and their verdicts are those of the release runs
+   * - Four-state reset simulation, ``make check-xprop``
+     - 40 of 40 items pass
+
+The tile's own gate simulation check replaces all eight tiles with the
+tile's netlist, which holds no assertion, so only its bench check reads
+them. Synthesis gives the tile a netlist that is the same, byte for byte,
+as the one that it gave without the assertions. The top's synthesis reads
+the tile as a black box, so it reads neither module.
 
 Weaknesses and open items
 =========================

@@ -106,4 +106,20 @@ module rqn_fifo #(
     end
   end
 
+  // Judge the pops only once rst_n has been low at two edges in a row, as in
+  // rqn_stage1, because gate simulation starts every register at random. Only
+  // the assertion reads these flags, and synthesis drops them.
+  logic reset_last_edge = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last_edge <= !rst_n;
+    if (!rst_n && reset_last_edge) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Pop only a present head
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !pop || head_valid);
+
 endmodule

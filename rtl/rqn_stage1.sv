@@ -25,6 +25,8 @@ module rqn_stage1
   logic [7:0][1:0] grant;
   logic [7:0] granted;
   logic [7:0] loading;
+  logic reset_last_edge = 1'b0;
+  logic reset_seen = 1'b0;
 
   // Allow a send below the limit, counting a credit that arrives in this cycle
   always_comb begin
@@ -69,6 +71,18 @@ module rqn_stage1
     end
   end
 
+  // Judge the credits only once rst_n has been low at two edges in a row. Gate
+  // simulation starts every register at random, and the tile's own reset flop
+  // can then give this tile alone a one-cycle reset at the first edge, while
+  // the middle switches that return its credits are not reset. Only the
+  // assertions read these flags, and synthesis drops them.
+  always_ff @(posedge clk) begin
+    reset_last_edge <= !rst_n;
+    if (!rst_n && reset_last_edge) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // An output with a request always grants one, so its clock gate opens on the
   // request and does not wait for the arbiter.
   for (genvar r = 0; r < 8; r++) begin : g_output
@@ -87,6 +101,9 @@ module rqn_stage1
     end
 
     assign out_flit[r] = held;
+
+    // Take back only credits that are owed
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !credit_arrived[r] || (outstanding[r] != '0));
   end
 
   // Count flits outstanding at each middle switch
