@@ -46,12 +46,27 @@ the 165.048 um spine, sized from the tile abstract in
 Changes after the freeze
 ------------------------
 
+Two changes were made to the RTL after the freeze.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Change
      - Reason
+   * - The pop assertion of ``rqn_fifo`` and the credit assertion of
+       ``rqn_stage1`` return. Each judges nothing until ``rst_n`` has been
+       low at two edges in a row (see Assertions in the RTL in the
+       specification). The tile's synthesis gives a netlist that is the
+       same, byte for byte, as the release build's, and the top's
+       synthesis reads neither file. The top's coverage is then 99.2% of
+       483 lines and 98.8% of 171 branches, and the mutants drawn at both
+       levels and their verdicts are unchanged.
+     - The top's first whole sign-off run (``warbler_rqn_full.rst``)
+       stopped every gate simulation at time 0 on the credit assertion,
+       which judged the random start state before any reset. Both
+       assertions had been removed before the freeze to let gate
+       simulation pass.
    * - ``SCAN_CHAINS_TOP`` from 40 to 43, so that the top has ten ``clk``
        chains of its own. The testbench drives the wider ``scan_in``. No
        logic changes, and the tile synthesizes to the same netlist as before.

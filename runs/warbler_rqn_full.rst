@@ -427,6 +427,12 @@ record         no row in ``runs/signoff.csv``                               run 
                                                                             ``--record``
 =============  ===========================================================  ==============
 
+The gatesim miss came from the credit assertion in ``rqn_stage1``, which
+judged the random start state of a tile before any reset had reached it.
+Both internal assertions were then removed, so the release run's gate
+simulation passed without them. They returned after the RTL freeze with a
+qualifier, and the netlists stayed the same (``rtl_freeze.rst``).
+
 The second layout replaced the first in the build folder while this run
 went on. The routing check read ``6_1_final.def`` after that, so it judged
 the second layout, while the other checks had read the first.
