@@ -72,6 +72,12 @@ IR at 1.25 x power             fails, 9.58% (VDD) and 9.29% (VSS) against 3%
 
 So ``make signoff`` fails, on the IR drop alone.
 
+Sign-off's gate simulation ran the twelve bench runs on the final netlist of
+each level as well as on the synthesized one, each from three random starts
+and from all ones, and all passed. On the final netlists the workload run
+printed ``FIGURE throughput_rpc 7.422`` and the latency run
+``FIGURE zero_load_latency_cycles 7``.
+
 Flat timing
 ~~~~~~~~~~~
 
@@ -456,7 +462,4 @@ Not run or not checked
 - The placed count (135,126 cells and taps) is 3.4 times the plan's
   estimate of about 40,000, most of it link repeaters.
 - The spine's rows take 541,237 fill cells.
-- No bench run was made on the routed netlist. Sign-off's gate simulation
-  runs the bench on the synthesized netlist, and the scan and four-state
-  checks read the final netlists.
 - The transition of ``scan_en`` between shift and capture is not timed.
