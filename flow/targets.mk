@@ -89,3 +89,18 @@ check-ir:
 # Run each check on small cases, broken ones included
 targets-cases:
 	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)" --work $(TARGETS_DIR)/cases
+
+# Count the instances of each level's final DEF by class. The target only
+# reads CELL_CLASSES_BUILD, so it can be pointed at another build.
+CELL_CLASSES_BUILD ?= $(BUILD)
+CELL_CLASSES_OUT   ?= $(BUILD)/cell_classes/cell_classes.txt
+
+.PHONY: cell-classes cell-classes-cases
+cell-classes:
+	$(PYTHON) scripts/cell_classes.py \
+	  --block rqn_tile $(CELL_CLASSES_BUILD)/rqn_tile/6_final.def $(CELL_CLASSES_BUILD)/rqn_tile/1_synth.v \
+	  --block warbler_rqn $(CELL_CLASSES_BUILD)/warbler_rqn/6_1_final.def $(CELL_CLASSES_BUILD)/warbler_rqn/1_synth.v \
+	  --out $(CELL_CLASSES_OUT)
+
+cell-classes-cases:
+	$(PYTHON) tests/cases/cell_classes/run_cases.py --work $(BUILD)/cell_classes/cases

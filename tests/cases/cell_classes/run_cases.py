@@ -1,0 +1,100 @@
+#!/usr/bin/env python3
+# Cases of the cell count by class
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+SCRIPT = os.path.join(ROOT, "scripts", "cell_classes.py")
+WORK = os.path.join(ROOT, "build", "cell_classes", "cases")
+
+# Counts of the good case, by the table's row label
+GOOD_ROWS = {
+    "Synthesized: flops": 1,
+    "Synthesized: clock gates": 1,
+    "Synthesized: other logic": 1,
+    "Link repeaters": 2,
+    "Hold buffers": 1,
+    "Clock tree buffers and inverters": 2,
+    "Tie cells added in layout": 1,
+    "Own cells": 18,
+    "Taps and end caps": 2,
+    "Fill and decaps": 1,
+    "Hard macros (tiles, SRAMs)": 1,
+    "All instances in the DEF": 22,
+}
+
+
+def run(work, case, def_name, netlist_name="block.v", module="block"):
+    out = os.path.join(work, f"{case}.txt")
+    command = [sys.executable, SCRIPT, "--block", module, os.path.join(HERE, def_name), os.path.join(HERE, netlist_name), "--out", out]
+    return command, out
+
+
+def table_rows(path):
+    rows = {}
+    if not os.path.isfile(path):
+        return rows
+    with open(path, encoding="utf-8") as handle:
+        for line in handle:
+            match = re.match(r"^(\S.*?)\s{2,}.*?([\d,]+)\s*$", line)
+            if match:
+                rows[match.group(1)] = int(match.group(2).replace(",", ""))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Runs the cell count on small cases and expects it to fail where a case is broken.")
+    parser.add_argument("--work", default=WORK, help="folder for the written tables")
+    args = parser.parse_args()
+    work = os.path.abspath(args.work)
+    os.makedirs(work, exist_ok=True)
+
+    # Each case with its exit status and failing items
+    cases = [
+        ("every instance classed", run(work, "good", "block.def"), 0, []),
+        ("a hold buffer on a clock gate and an unknown name", run(work, "unclassed", "block_unclassed.def"), 1,
+         ["classes block", "sum block"]),
+        ("a DEF that declares more components than it lists", run(work, "short", "block_short.def"), 1, ["sum block"]),
+        ("a missing DEF", run(work, "missing_def", "no_such.def"), 2, ["input"]),
+        ("a netlist without the level's module", run(work, "wrong_module", "block.def", module="other"), 2, ["input"]),
+    ]
+
+    passed = 0
+    failed = 0
+    for name, (command, out), status, failing in cases:
+        if os.path.exists(out):
+            os.remove(out)
+        result = subprocess.run(command, capture_output=True, text=True, timeout=60, cwd=ROOT)
+        lines = result.stdout.splitlines()
+        found = sorted(re.match(r"FAIL  (.*?): ", line).group(1) for line in lines if re.match(r"FAIL  .*?: ", line))
+        problems = []
+        if result.returncode != status:
+            problems.append(f"exit {result.returncode}, expected {status}")
+        if found != sorted(failing):
+            problems.append(f"failed {found}, expected {sorted(failing)}")
+        if status == 0:
+            rows = table_rows(out)
+            wrong = {label: rows.get(label) for label, count in GOOD_ROWS.items() if rows.get(label) != count}
+            if wrong:
+                problems.append(f"table rows {wrong}, expected {({label: GOOD_ROWS[label] for label in wrong})}")
+        elif os.path.exists(out):
+            problems.append(f"wrote {out} although it failed")
+        if problems:
+            failed += 1
+            print(f"FAIL  {name}: {'; '.join(problems)}")
+            for line in (lines + result.stderr.splitlines())[-20:]:
+                print(f"      {line}")
+        else:
+            passed += 1
+            print(f"PASS  {name}: exit {result.returncode}, failed {found or 'nothing'}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
