@@ -104,3 +104,28 @@ cell-classes:
 
 cell-classes-cases:
 	$(PYTHON) tests/cases/cell_classes/run_cases.py --work $(BUILD)/cell_classes/cases
+
+# Time the buffers that layout added, in each mode and corner, and estimate
+# how many no constraint needs. The sessions read sign-off's netlist and
+# parasitics of the top.
+BUFFER_MARGIN_SIGNOFF ?= $(CELL_CLASSES_BUILD)/signoff/warbler_rqn_full
+BUFFER_MARGIN_VIEWS   ?= $(CELL_CLASSES_BUILD)/rqn_tile/views
+BUFFER_MARGIN_DIR     ?= $(BUILD)/cell_classes/margins
+
+.PHONY: buffer-margins buffer-recovery
+buffer-margins:
+	@mkdir -p $(BUFFER_MARGIN_DIR)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "buffer-margins: $$mode at $$corner"; \
+	  MARGIN_MODE=$$mode MARGIN_CORNER=$$corner MARGIN_OUT=$(BUFFER_MARGIN_DIR)/$${mode}_$$corner.tsv \
+	  MARGIN_NETLIST=$(BUFFER_MARGIN_SIGNOFF)/layout/final.v MARGIN_SPEF=$(BUFFER_MARGIN_SIGNOFF)/parasitics/$$corner.spef \
+	  MARGIN_SDC=constraints/warbler_rqn.$$mode.sdc MARGIN_TILE_LIBERTY=$(BUFFER_MARGIN_VIEWS)/rqn_tile_$$corner.lib \
+	  MARGIN_TILE_LEF=$(BUFFER_MARGIN_VIEWS)/rqn_tile.lef \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/buffer_margins.tcl \
+	    > $(BUFFER_MARGIN_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(margins:|FAIL)' $(BUFFER_MARGIN_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+buffer-recovery:
+	$(PYTHON) scripts/buffer_recovery.py --margins $(BUFFER_MARGIN_DIR) --out $(BUILD)/cell_classes/buffer_recovery.txt \
+	  --decisions $(BUILD)/cell_classes/buffer_decisions.tsv
