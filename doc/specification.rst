@@ -1384,6 +1384,197 @@ Throughput), and trial placements of the tile gave these counts:
 Depth 4 comes nearest 25,000, so ``MID_BUFFER_DEPTH`` is 4. Note that depth
 2 also meets 7.0, with about 770 fewer flops in each tile.
 
+Cells by class
+==============
+
+The table counts every instance of each level's final DEF by the flow step
+that made it, from the release run of commit ``8f7d5f6``. You get it with
+``make cell-classes`` (``scripts/cell_classes.py``), which reads the final
+DEF and the synthesized netlist of each level. An instance counts as
+synthesized when its name is in the synthesized netlist, because scan swap
+and sizing keep names. Any other instance is classed by the name and master
+that its flow step gives it, and the count fails on an instance that fits no
+class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 11 55
+
+   * - Class
+     - ``rqn_tile``
+     - ``warbler_rqn``
+     - Reason
+   * - Synthesized flops
+     - 6,560
+     - 16,457
+     - Registers of the RTL, swapped to scan flops. At the top, 12,288
+       (8 x 8 x 2 x 96) hold the two-entry merge input queues.
+   * - Synthesized clock gates
+     - 60
+     - 144
+     - The RTL's clock gate wrappers.
+   * - Other synthesized logic
+     - 11,153
+     - 25,350
+     - The logic of the RTL. Layout took out 190 synthesized cells of the
+       tile and 780 of the top, buffers and cones that setup repair rebuilt.
+   * - Logic rebuilt for setup
+     - 92
+     - 1,067
+     - Gates of the cones that setup repair rebuilt.
+   * - Link repeaters
+     - 0
+     - 36,308
+     - Every link between tiles, between the tiles and the vault groups and
+       from the configuration and reset registers to the tiles (11,938
+       nets) is repeated every 100 um, or 70 um within one column, and a
+       tile output gets its first repeater at the pin. See below.
+   * - Buffers on routed wires
+     - 0
+     - 14,886
+     - Added by the repair on extracted wires, nearly all on links between
+       a repeater and its loads. That repair reported about 14,700 long
+       wires and 15,600 nets into or over the tiles that it buffers for
+       sharper edges against switching neighbours, which no limit asks
+       for.
+   * - Hold buffers
+     - 1,395
+     - 11,289
+     - Hold at FF, with 5 ps in hand in the tile and 8 ps at the top. At
+       the top most of them delay the paths from the link and pass-through
+       ports, whose minimum input delay is 0 ps, into the tiles. Others
+       serve the 50 ps hold of the SRAM inputs and short paths between
+       spine registers.
+   * - Clock tree buffers
+     - 111
+     - 1,347
+     - The tree, and at the top a buffer at each SRAM and each tile clock
+       pin.
+   * - Clock gate copies
+     - 461
+     - 1,168
+     - Copies of clock gates near their registers, so that gated branches
+       arrive with the free ones.
+   * - Clock gate enable buffers
+     - 67
+     - 194
+     - Buffers that the tree builder puts on the enables of the copies.
+   * - Useful-skew clock buffers
+     - 25
+     - 0
+     - The tile's routed ECO delays the clock of registers that miss setup
+       from a pin.
+   * - Port buffers
+     - 2,881
+     - 3,549
+     - A buffer at each input and output port, so that each port shows one
+       known load and drive.
+   * - Slew, load and length buffers
+     - 9
+     - 7,547
+     - Design repair at placement, on the kit's average wire values, and on
+       extracted wires.
+   * - Setup buffers
+     - 1,566
+     - 14,762
+     - Setup repair, most of it at placement on estimated wires.
+   * - Tie cells added in layout
+     - 10
+     - 1,058
+     - One tie cell at each constant input. At the top 1,024 of them hold
+       the write masks of the SRAMs high.
+   * - Own cells
+     - 24,390
+     - 135,126
+     -
+   * - Taps and end caps
+     - 1,322
+     - 20,397
+     - A tap every 25 um in each row and an end cap at each row end. The
+       tiles and SRAMs cut the spine's rows into many short rows.
+   * - Fill and decaps
+     - 93,635
+     - 541,237
+     - Every gap in the rows. The spine's rows are four fifths empty, so the
+       widest decaps are placed first.
+   * - Hard macros
+     - 0
+     - 24
+     - Eight tiles and sixteen SRAMs.
+
+The corrected placed size is about 24,400 cells for the tile, against the
+planned 25,000, and about 135,000 for the top's own cells, against the 17,000
+of logic that was planned (28,000 after the cycle model). The die then holds
+8 x 24,390 + 135,126 = 330,246 cells besides taps, fill and macros. Only
+about a third of the top's own cells are synthesized logic, 41,951 of the
+42,731 cells synthesized. The sign-off size check counts synthesized cells
+alone, so it is not affected.
+
+Link repeaters are needed because of the die size. A first-stage link runs
+up to 550 um and a middle-to-merge link up to 480 um, and the router takes
+most links on M3, whose wire has 36.3 ohm and 0.154 fF a micron in the kit's
+values. A 550 um link then has 20 kohm and 85 fF, a wire RC of about
+1.7 ns, so without repeaters its far end would be several times over the
+320 ps slew limit and far beyond the 440 ps that the budget between tiles
+leaves for the wire. A 100 um segment has a wire RC of about 56 ps. At
+180 um spacing the far ends of the routed links reached 664 ps (the top's
+run record), so 100 um is used, and about three repeaters stand on each link.
+
+Many buffers are not needed by any constraint on the routed top. Each buffer
+that a layout step added was timed at SS and FF in both modes on sign-off's
+parasitics, and taken out on paper where the joined net's estimated slew
+stays under 80% of 320 ps, 5 ps of setup and 8 ps of hold remain, and no
+other buffer on the same driver has gone (``make buffer-margins
+buffer-recovery``). The estimate for the release run is below. A second
+estimate that leaves out the drive of the removed buffer gives 41,297 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class at the top
+     - Buffers
+     - Could go
+     - Kept by slew
+   * - Link repeaters
+     - 36,308
+     - 14,931
+     - 18,393
+   * - Buffers on routed wires
+     - 14,886
+     - 3,638
+     - 8,878
+   * - Hold buffers
+     - 11,289
+     - 3,295
+     - 1,347
+   * - Port buffers
+     - 3,549
+     - 2,982
+     - 72
+   * - Slew, load and length buffers
+     - 7,547
+     - 2,524
+     - 4,034
+   * - Setup buffers
+     - 14,762
+     - 6,237
+     - 6,483
+   * - Clock gate enable buffers
+     - 194
+     - 80
+     - 96
+   * - All
+     - 88,535
+     - 33,687
+     - 39,303
+
+The estimate follows only the nets between buffers, so two buffers taken out
+on one path through logic each count against their own slack, and the
+figures for setup buffers inside logic cones are upper bounds. Capacitance
+limits, coupling and the routes of the joined nets are not estimated. A
+layout trial must confirm the figures before the flow changes.
+
 Throughput
 ==========
 
