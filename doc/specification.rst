@@ -1390,7 +1390,8 @@ Cells by class
 The table counts every instance of each level's final DEF by the flow step
 that made it, from the release run of commit ``8f7d5f6``. You get it with
 ``make cell-classes`` (``scripts/cell_classes.py``), which reads the final
-DEF and the synthesized netlist of each level. An instance counts as
+DEF and the synthesized netlist of each level from the build that ``BUILD``
+names and writes ``build/cell_classes/cell_classes.txt``. An instance counts as
 synthesized when its name is in the synthesized netlist, because scan swap
 and sizing keep names. Any other instance is classed by the name and master
 that its flow step gives it, and the count fails on an instance that fits no

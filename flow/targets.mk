@@ -90,10 +90,12 @@ check-ir:
 targets-cases:
 	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)" --work $(TARGETS_DIR)/cases
 
-# Count the instances of each level's final DEF by class. The target only
-# reads CELL_CLASSES_BUILD, so it can be pointed at another build.
+# Count the instances of each level's final DEF by class. These targets
+# only read CELL_CLASSES_BUILD and write to the checkout's own build folder,
+# so BUILD may name a build that must not change.
 CELL_CLASSES_BUILD ?= $(BUILD)
-CELL_CLASSES_OUT   ?= $(BUILD)/cell_classes/cell_classes.txt
+CELL_CLASSES_DIR   ?= build/cell_classes
+CELL_CLASSES_OUT   ?= $(CELL_CLASSES_DIR)/cell_classes.txt
 
 .PHONY: cell-classes cell-classes-cases
 cell-classes:
@@ -103,14 +105,14 @@ cell-classes:
 	  --out $(CELL_CLASSES_OUT)
 
 cell-classes-cases:
-	$(PYTHON) tests/cases/cell_classes/run_cases.py --work $(BUILD)/cell_classes/cases
+	$(PYTHON) tests/cases/cell_classes/run_cases.py --work $(CELL_CLASSES_DIR)/cases
 
 # Time the buffers that layout added, in each mode and corner, and estimate
 # how many no constraint needs. The sessions read sign-off's netlist and
 # parasitics of the top.
 BUFFER_MARGIN_SIGNOFF ?= $(CELL_CLASSES_BUILD)/signoff/warbler_rqn_full
 BUFFER_MARGIN_VIEWS   ?= $(CELL_CLASSES_BUILD)/rqn_tile/views
-BUFFER_MARGIN_DIR     ?= $(BUILD)/cell_classes/margins
+BUFFER_MARGIN_DIR     ?= $(CELL_CLASSES_DIR)/margins
 
 .PHONY: buffer-margins buffer-recovery
 buffer-margins:
@@ -127,5 +129,5 @@ buffer-margins:
 	done; done; exit $$status
 
 buffer-recovery:
-	$(PYTHON) scripts/buffer_recovery.py --margins $(BUFFER_MARGIN_DIR) --out $(BUILD)/cell_classes/buffer_recovery.txt \
-	  --decisions $(BUILD)/cell_classes/buffer_decisions.tsv
+	$(PYTHON) scripts/buffer_recovery.py --margins $(BUFFER_MARGIN_DIR) --out $(CELL_CLASSES_DIR)/buffer_recovery.txt \
+	  --decisions $(CELL_CLASSES_DIR)/buffer_decisions.tsv

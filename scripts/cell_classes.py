@@ -13,7 +13,6 @@ BUFFER_OR_INVERTER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)\w*_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 TIE = re.compile(r"^TIE(HI|LO)\w*_ASAP7_75t_")
-ANY_KIT_CELL = KIT_CELL
 
 # Classes in table order. Each class added in layout is known by the name
 # that its flow step gives an instance, and its master must fit too.
@@ -23,7 +22,7 @@ SYNTHESIZED = [
     ("logic", "Other logic", "synthesis"),
 ]
 ADDED = [
-    ("rebuilt", "Logic rebuilt for setup", "setup repair", r"remap\d+", ANY_KIT_CELL),
+    ("rebuilt", "Logic rebuilt for setup", "setup repair", r"remap\d+", KIT_CELL),
     ("link_repeaters", "Link repeaters", "top placement", r"link_(repeater|root)\d+", BUFFER),
     ("wire_buffers", "Buffers on routed wires", "routed repair", r"wire\d+", BUFFER),
     ("hold", "Hold buffers", "hold repair", r"hold\d+", BUFFER),
