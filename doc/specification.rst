@@ -1391,11 +1391,11 @@ The table counts every instance of each level's final DEF by the flow step
 that made it, from the release run of commit ``8f7d5f6``. You get it with
 ``make cell-classes`` (``scripts/cell_classes.py``), which reads the final
 DEF and the synthesized netlist of each level from the build that ``BUILD``
-names and writes ``build/cell_classes/cell_classes.txt``. An instance counts as
-synthesized when its name is in the synthesized netlist, because scan swap
-and sizing keep names. Any other instance is classed by the name and master
-that its flow step gives it, and the count fails on an instance that fits no
-class.
+names and writes ``build/cell_classes/cell_classes.txt``. An instance counts
+as synthesized when its name is in the synthesized netlist, because scan
+swap and sizing keep names. Any other instance is classed by the name and
+master that its flow step gives it, and the count fails on an instance that
+fits no class.
 
 .. list-table::
    :header-rows: 1
@@ -1506,9 +1506,10 @@ class.
 The corrected placed size is about 24,400 cells for the tile, against the
 planned 25,000, and about 135,000 for the top's own cells, against the 17,000
 of logic that was planned (28,000 after the cycle model). The die then holds
-8 x 24,390 + 135,126 = 330,246 cells besides taps, fill and macros. Only
-about a third of the top's own cells are synthesized logic, 41,951 of the
-42,731 cells synthesized. The sign-off size check counts synthesized cells
+8 x 24,390 + 135,126 = 330,246 cells besides taps, fill and macros, against
+the requirement's estimate of about 217,000. Synthesized logic makes about a
+third of the top's own cells, and 41,951 of its 42,731 synthesized cells
+remain in the layout. The sign-off size check counts synthesized cells
 alone, so it is not affected.
 
 Link repeaters are needed because of the die size. A first-stage link runs
