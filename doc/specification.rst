@@ -1139,14 +1139,41 @@ about 28% of them.
 Power
 =====
 
-Bumps at a 40 um pitch cover the die in a checkerboard of VDD and VSS and feed
-straps on M9 and M8. M7 straps run over the spine and the tiles and join the
-tile grid at its M6 straps. The tile grid has M1 and M2 rails and M5 and M6
-straps, with added straps and vias where the middle switch sits under the
-pass-through bus, which is where the peak current lands. The spine grid has
-M1 and M2 rails and M5, M6 and M7 straps. Each SRAM draws 4 mW (an estimate)
-in 234 um2, about 17 W/mm2, so it gets M5 straps over its M4 stripes, M6 straps
-across them at about 4.3 um pitch and M7 straps above.
+Bumps at a 40 um pitch cover the die in a checkerboard of VDD and VSS, 46
+of VDD and 45 of VSS, each with a 16 um pad. The tile grid has M1 and M2
+rails and M5 and M6 straps, with added straps and vias where the middle
+switch sits under the pass-through bus, which is where the peak current
+lands. The spine grid has M1 and M2 rails and M5 and M6 straps every 5.4 um.
+M7 straps every 10.8 um run over the spine and the tiles and join the tile
+grid at its M6 straps.
+
+No signal runs above M7, so M8 and M9 carry the grid alone. Both alternate
+VDD and VSS straps of 1.48 um with gaps of 1.02 um, so each rail has a strap
+every 5 um on each layer and 30% of its area. The gap keeps the 1.0 um that
+the rules ask between wires wider than 1 um, and the width stays under the
+2 um maximum. The straps are offset so that three straps of a bump's rail lie
+under its pad, and the pad feeds all three. The sizes follow from the
+current. At the workload the die draws about 232 mW, about 330 mA a rail at
+0.7 V, so each bump delivers about 7.2 mA. Fed on one 1.6 um strap, as in
+the first layouts, half of that current ran 20 um along 0.25 ohm a micron
+and lost about 9 mV, 1.3% of the supply, before it reached the rest of the
+grid. Three straps under the pad and a crossing strap of the other layer
+every 5 um spread it at once, and the two layers then act as a sheet of
+about 0.7 ohm a square for each rail. The floorplan log counts the grid's
+cuts: about 1.05 million V8 cuts a rail, some 160 at each crossing of M8 and
+M9 straps, and about 0.41 million V7 cuts a rail.
+
+Each SRAM draws about 5.85 mW at the workload by its view (the
+specification's estimate is 4 mW), about 8.4 mA, in 234 um2. Its supply
+pins are 18 M4 stripes of each rail, 0.096 um wide, so its grid crosses them
+with M5 straps every 1.08 um, joined by M6 and M7 straps every 2.16 um to
+the M8 straps, of which five of each rail cross every SRAM. The current
+then divides over about 140 single-cut vias onto the M4 stripes, about
+0.06 mA each. Every SRAM lies in a bump cell of each rail that no other
+SRAM shares, and inside the outer bump rows, since beyond them the grid is
+fed from one side only. The buffer that drives an SRAM's clock pins stands
+5.4 um out from the macro, beyond the first M5 strap, since the row stubs
+beside a macro reach the grid on one side only.
 
 IR-drop budget
 --------------
@@ -1174,9 +1201,8 @@ drop is linear in current, so each level's share is divided by 1.25.
      - 2.4%
 
 The tile gets the small share because its own grid is short and dense. The
-top carries most of the drop in the thin M8 and M9 and in the spreading from
-the bumps, which alone were estimated at about 1.7% at workload power. The
-project's IR script scales each map by 1.25 and adds the tile's worst drop to
+top carries most of the drop in M8 and M9 and in the spreading from the
+bumps. The project's IR script scales each map by 1.25 and adds the tile's worst drop to
 the top's map at each tile. The SRAM power figures in every IR result are
 estimates.
 
