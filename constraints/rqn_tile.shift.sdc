@@ -10,8 +10,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Mode
-# Shift holds scan_en and test_mode high, so every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is set before a test and held high through every shift and
+# capture, so it is constant for the whole mode. The tile does not read it.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads at the tile boundary
@@ -20,11 +20,19 @@ set_load 4 [all_outputs]
 
 # Port budgets
 # Half of the shift period lies outside the tile, in and out. Every input
-# comes from a register outside the tile and arrives at least 30 ps after
-# the clock, as in functional mode
+# but scan_en comes from a register outside the tile and arrives at least
+# 30 ps after the clock, as in functional mode
 set min_input 30
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
+
+# Scan enable
+# scan_en falls for capture and rises again for the next shift at a shift
+# clock edge, so it is timed as an input of the shift clock to every scan
+# flop and clock gate. It comes from the die's port through the top's buffer
+# tree, not from a register, so it keeps no 30 ps floor.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Scan chains
 set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
