@@ -145,12 +145,52 @@ proc load_stage {name corners mode} {
   }
 }
 
-# Let scan_en switch, so that repair times the shift paths and buffers the
-# enable. Its own paths at the core clock stay false, because it is static
-# in func mode and toggles only at the 10 ns shift clock.
+# Let scan_en switch, so that repair buffers its net, and once the tree
+# stands, hold it at every scan flop and clock gate as the shift
+# constraints do. A hold check does not depend on the period, so scan_en
+# changes no sooner than the mean clock arrival at the registers of each
+# clock, as in shift mode, and the check at the core clock is the shift
+# mode's. Its setup belongs to the 10 ns shift period and stays false here.
+# Each clock's registers take scan_en from that clock's own reference
+# alone. Before the tree, clocks are ideal and no hold is repaired, so its
+# paths stay false.
 proc release_scan_enable {} {
-  unset_case_analysis [get_ports $::scan_enable]
-  set_false_path -from [get_ports $::scan_enable]
+  set port [get_ports $::scan_enable]
+  unset_case_analysis $port
+  if {!$::clock_tree_built} {
+    set_false_path -from $port
+    return
+  }
+
+  # Take back what an earlier call set, then time the hold as in shift mode
+  unset_path_exceptions -from $port
+  set clocks [all_clocks]
+  set add_delay {}
+  foreach clock $clocks {
+    set_input_delay {*}[at_mean_arrival [get_full_name $clock]] -min 0 $port {*}$add_delay
+    set add_delay -add_delay
+  }
+  set_false_path -setup -from $port
+  foreach launch $clocks {
+    foreach capture $clocks {
+      if {[get_full_name $launch] ne [get_full_name $capture]} {
+        set_false_path -hold -from $launch -through $port -to $capture
+      }
+    }
+  }
+
+  # Hand scan_en to the repair only where its hold is short of the margin
+  # and 20 ps more. Any change in what the repair sees moves the tile's
+  # functional setup by several ps, so a tree with room is left as it is.
+  set hold [path_slack [find_timing_paths -from $port -path_delay min]]
+  if {$hold eq "none"} {
+    puts "flow: warning: no hold path from scan_en is timed"
+  } elseif {$hold >= $::hold_margin + 20} {
+    set_false_path -from $port
+    puts "flow: scan_en hold $hold ps as in shift, left out of the repair"
+  } else {
+    puts "flow: scan_en hold $hold ps as in shift, repaired with the rest"
+  }
 }
 
 # Functional constraints as written, for reports and the saved stage
@@ -185,6 +225,81 @@ proc instance_counts {} {
   return $counts
 }
 
+# Buffer tree of scan_en: sinks, buffers, depth, largest fanout and load
+proc scan_enable_tree {} {
+  set nets [list [get_nets -of_objects [get_ports $::scan_enable]]]
+  set levels 0
+  set buffers 0
+  set sinks 0
+  set most_loads 0
+  set most_capacitance 0.0
+  while {[llength $nets]} {
+    set next_nets {}
+    foreach net $nets {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      set most_loads [expr {max($most_loads, [llength $loads])}]
+      set most_capacitance [expr {max($most_capacitance, [get_property $net capacitance])}]
+      foreach pin $loads {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+          incr buffers
+          lappend next_nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        } else {
+          incr sinks
+        }
+      }
+    }
+    incr levels
+    set nets $next_nets
+  }
+  format "%d sinks, %d buffers on %d levels, most loads %d, largest load %.1f fF" \
+    $sinks $buffers $levels $most_loads $most_capacitance
+}
+
+# Least slack of some paths, or none
+proc path_slack {ends} {
+  if {![llength $ends]} {
+    return none
+  }
+  format %.1f [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+}
+
+# Shift-mode timing of a stage. The mode switch drops the functional
+# constraints, so a stage calls this last.
+proc report_shift_stage {name} {
+  global report_dir
+  set path $report_dir/${name}_shift.rpt
+  puts "flow: writing $path"
+  set_mode shift
+  read_constraints shift
+  set_propagated_clock [all_clocks]
+
+  # Paths from scan_en, then the mode as a whole
+  set port [get_ports $::scan_enable]
+  report_checks -from $port -path_delay max -fields {slew capacitance fanout} -digits 1 > $path
+  report_checks -from $port -path_delay min -fields {slew capacitance fanout} -digits 1 >> $path
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $path
+  report_worst_slack -max -digits 1 >> $path
+  report_worst_slack -min -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+
+  # Worst slack from scan_en and of the whole mode, by corner, then the
+  # slew at the enable pins
+  foreach scene [get_scenes] {
+    set setup [find_timing_paths -from $port -path_delay max -scenes $scene]
+    set hold [find_timing_paths -from $port -path_delay min -scenes $scene]
+    set mode_hold [find_timing_paths -path_delay min -scenes $scene]
+    puts [format "flow: shift %s: scan_en setup %s ps, hold %s ps, worst hold of the mode %s ps" \
+      [get_name $scene] [path_slack $setup] [path_slack $hold] [path_slack $mode_hold]]
+  }
+  set worst_slew 0.0
+  foreach pin [get_pins */SE] {
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+  }
+  puts [format "flow: shift: worst slew at an SE pin %.1f ps" $worst_slew]
+  puts "flow: scan_en tree: [scan_enable_tree]"
+}
+
 # Timing and area summary of a stage
 proc report_stage {name} {
   global report_dir
@@ -200,12 +315,15 @@ proc report_stage {name} {
   report_design_area >> $path
   report_cell_usage >> $path
   set counts [instance_counts]
+  set tree [scan_enable_tree]
   set file [open $path a]
   puts $file "instances [dict get $counts instances] taps [dict get $counts taps] flops [dict get $counts flops] clock_gates [dict get $counts clock_gates]"
+  puts $file "scan_en tree: $tree"
   close $file
   report_wns -digits 1
   report_tns -digits 1
   report_worst_slack -min -digits 1
   report_design_area
   puts "flow: $counts"
+  puts "flow: scan_en tree: $tree"
 }

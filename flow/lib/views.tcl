@@ -48,6 +48,11 @@ proc retitle_view {path title} {
 # Stages from 4_cts on have a clock tree and are timed with propagated clocks
 set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
 read_sdc $view_sdc
+
+# Free scan_en, so that the view carries its setup and hold arcs for the
+# shift mode of the top, whose func mode holds it at 0 at its own port.
+# The other arcs of the view stay as they were.
+unset_case_analysis [get_ports $scan_enable]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

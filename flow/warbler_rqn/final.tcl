@@ -37,3 +37,6 @@ read_constraints func
 report_stage 6_1_final
 report_clock_skew -digits 1 > $report_dir/6_1_final_skew.rpt
 report_clock_latency -include_internal_latency -digits 1 >> $report_dir/6_1_final_skew.rpt
+
+# Timing of the shift mode, last, because it drops the functional constraints
+report_shift_stage 6_1_final
