@@ -19,9 +19,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # Mode
-# Shift holds scan_en and test_mode high, so every clock gate passes the
-# clock and the reset synchronizer is bypassed
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is set before a test and held high through every shift and
+# capture, so that scan controls the core reset through the synchronizer's
+# bypass. It is constant for the whole mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads at the die boundary
@@ -34,7 +34,7 @@ set core_outside [at_mean_arrival clk]
 set ahb_outside [at_mean_arrival hclk]
 
 # Every port takes a fifth of the shift period outside, on its own clock
-set core_inputs [get_ports {lnk_*_valid lnk_*_flit[*] vg_*_ready pt_*_in_valid pt_*_in_data[*] scan_en test_mode}]
+set core_inputs [get_ports {lnk_*_valid lnk_*_flit[*] vg_*_ready pt_*_in_valid pt_*_in_data[*] test_mode}]
 set core_outputs [get_ports {lnk_*_credit vg_*_valid vg_*_flit[*] pt_*_out_valid pt_*_out_data[*]}]
 set ahb_inputs [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
@@ -46,6 +46,20 @@ set_input_delay {*}$ahb_outside -max 2000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
 set_output_delay {*}$ahb_outside -max 2000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# Scan enable
+# scan_en falls for capture and rises for the next shift at a shift clock
+# edge, so it is timed as a core-clock input to every scan flop and clock
+# gate on clk, the tiles' included
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# The flops of the hclk chain take scan_en too. A path from a core-clock
+# input to an hclk register is a crossing, whose bound may be one core
+# period at most, and the 2 ns budget outside the die leaves no room for
+# it. Their enable pins are therefore held at 1, and the transition of
+# scan_en at them is not timed here. The layout flow holds it against hclk.
+set_case_analysis 1 [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
 
 # Scan chains. Chain 42 is the AHB chain.
 set core_scan_in {}
