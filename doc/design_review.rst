@@ -315,10 +315,18 @@ levels together (``runs/gatebench.rst``).
        both modes, so a transition of ``scan_en`` between shift and capture
        is never timed.
      - medium
-     - None yet. The requirements name only the functional and scan-shift
-       modes, so no capture mode is constrained.
-     - None
-     - Open
+     - ``scan_en`` is a timed input of ``clk`` in ``shift`` at both levels,
+       the tile's views carry its arcs, and the layout flow repairs its
+       hold. ``test_mode`` is static through a test and stays held. The SE
+       pins of the ``hclk`` chain stay held at sign-off, because a
+       crossing's bound of one core period cannot hold the 2 ns budget, and
+       the flow checks them. No capture mode is constrained.
+     - Sign-off timing of ``shift`` at both levels. The flow's hold check on
+       ``scan_en`` at each stage, and its final shift report.
+     - Tile sign-off timing passes, ``scan_en`` hold +53.9 ps at FF. The
+       rebuilt top reads +74.6 ps on the flow's extraction, where the
+       release top missed by 1.0 ps. The top is not signed off on it
+       (``runs/scan_enable_shift.rst``).
    * - 21
      - A bypass flit released while the output register and the release
        register are both full overwrites the release register. The case

@@ -742,7 +742,10 @@ Test ports
 ==========
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are both 0. In mode
-``shift`` both are 1, and both clocks run at 100 MHz. ``scan_in[4t+j]`` and
+``shift`` both are 1, and both clocks run at 100 MHz. ``scan_en`` falls for
+each capture and rises for the next shift, and it may change from 0 to 2 ns
+after a rising edge of ``clk``. ``test_mode`` stays 1 for the whole test.
+``scan_in[4t+j]`` and
 ``scan_out[4t+j]`` carry chain j of tile t, bits 41 to 32 the top's own
 ``clk`` chains, and bit 42 its ``hclk`` chain. The ports of the tile chains
 sit at the die edge beside their tile, and bits 42 to 32 at the south edge

@@ -638,6 +638,11 @@ core-reset state that the AHB side reads.
      - 1
      - Scan shift at 100 MHz on both clocks
 
+In ``shift``, ``scan_en`` is 1 while the chains shift and falls to 0 for each
+capture, so the shift constraints time its transition (see Scan enable).
+``test_mode`` is set before a test and stays 1 through every shift and
+capture.
+
 Every control register (valid bits, pointers, counters, credit counters and
 sequence state) has a synchronous reset, because the ASAP7 scan flops have no
 asynchronous one. Payload registers have no reset: the data of FIFO entries,
@@ -962,6 +967,8 @@ Scan
 
 The design has full scan with the ASAP7 scan flops, and the clock gates are
 ICG cells whose test enable is ``scan_en``, so every flop is clocked in shift.
+``scan_en`` reaches these SE pins through a buffer tree at each level (see
+Scan enable).
 Every chain stays within one clock domain, and no chain ends on the first
 stage of a synchronizer. Each tile has four chains. The top brings them and
 its own eleven chains to 43 scan ports. The ports of the 32 tile chains sit
@@ -1273,8 +1280,8 @@ with 17.8 ps to spare, and the worst one, tile 3 ``xo_5`` to tile 0
 Hold at tile inputs
 -------------------
 
-Every tile input comes from a register outside the tile, in another tile or
-in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
+Every tile input but ``scan_en`` comes from a register outside the tile, in
+another tile or in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
 load) takes 28.8 ps from its clock to its output, before its port buffer and
 wire, so the tile's constraints let each input change no sooner than 30 ps
 after the clock. Hold at the tile's FIFO entries is then met by the sender's
@@ -1328,15 +1335,100 @@ The table shows what they leave inside the design before OCV.
      -
      -
 
-Both modes hold ``scan_en`` and ``test_mode`` constant by case analysis, at 0
-in ``func`` and at 1 in ``shift``. A transition of ``scan_en`` between shift
-and capture is therefore not timed. The requirements name only the functional
-and scan-shift modes, so no capture mode is constrained, and this is left
-open.
-
 Every crossing between ``clk`` and ``hclk`` is bounded by a ``set_max_delay``
 of one core period (943 ps) with ``-ignore_clock_latency``, and has a false
 path for hold.
+
+Scan enable
+-----------
+
+``scan_en`` is held at 0 by case analysis in ``func``, which defines that
+mode. In ``shift`` it is a timed input of the shift clock. It falls for
+capture and rises for the next shift at a shift edge, so it must reach the
+SE pin of every scan flop and clock gate within the 10 ns period and must
+not change there before the hold time after the same edge. It has the
+shift budget of every other port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Input delay of ``scan_en``
+     - Enable pins timed
+   * - ``warbler_rqn``
+     - 0 to 2 ns on ``clk``
+     - Scan flops and clock gates on ``clk``, and the ``scan_en`` pin of
+       each tile
+   * - ``rqn_tile``
+     - 0 to 5 ns on ``clk``
+     - Every scan flop and clock gate
+
+The tile gives ``scan_en`` no 30 ps floor, because it comes from the die's
+port through the top's buffer tree and not from a register. The tile's
+timing views are written with ``scan_en`` free, so they carry its setup and
+hold arcs (about 1.1 ns and -28 to +40 ps at SS), and the top times it into
+each tile. The views' other arcs are unchanged.
+
+The 151 flops of the ``hclk`` chain also take ``scan_en``. A path from a
+``clk`` input to an ``hclk`` register is a crossing, and a crossing's bound
+may be one core period at most, which the 2 ns budget outside the die
+cannot meet. Their SE pins are therefore held at 1 in the top's ``shift``
+constraints, and the layout flow checks their hold against ``hclk`` instead.
+
+``test_mode`` is set before a test and stays 1 through every shift and
+capture, so it keeps its case analysis in ``shift``. It only selects the
+bypass of the reset synchronizer, and the tile does not read it.
+
+The layout flow times the functional constraints alone. From the clock tree
+on, it gives ``scan_en`` the shift mode's minimum input delay on each clock,
+with a false path for setup and for paths between the clocks. A hold check
+does not depend on the period, so this is the shift mode's hold check.
+Where that hold has at least 20 ps over the stage's hold margin, ``scan_en``
+stays out of the repair, because any change in what the repair sees moves
+the tile's functional setup by several picoseconds. Where it is short, the
+hold repair pads it with the rest. Setup of ``scan_en`` has nanoseconds to
+spare and is left to the final report and to sign-off. The final stage of
+each level ends with a report of the ``shift`` mode
+(``reports/6_final_shift.rpt`` and ``reports/6_1_final_shift.rpt``).
+
+The tree that feeds the SE pins is built by the placer's timing-driven
+buffering and by the repair of slew and load. At the tile, the copies of
+the clock gates add to it. The tree is deep, but it meets every limit with
+room to spare (``runs/scan_enable_shift.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Enable pins
+     - Buffers
+     - Levels
+     - Worst slew
+     - Setup, SS
+     - Hold, FF
+   * - ``rqn_tile``
+     - 7,081
+     - 342
+     - 14
+     - 155.9 ps
+     - +3,667 ps
+     - +53.9 ps
+   * - ``warbler_rqn``
+     - 17,777
+     - 1,784
+     - 35
+     - 105.3 ps
+     - +4,878 ps
+     - +74.6 ps
+
+The tile's slacks are timed on sign-off's extraction of the tile, whose
+layout this flow rebuilds unchanged, and its slew is the flow's at SS. The
+top's figures come from the flow's extraction of the rebuilt top, not from
+sign-off. Its 17,777 pins are the SE pins of its own flops and clock gates,
+the 151 of the ``hclk`` chain among them, and the eight tile pins. Both runs
+are recorded in ``runs/scan_enable_shift.rst``.
 
 Size
 ====
@@ -2014,8 +2106,13 @@ These points are known and not yet closed.
 * The two mutants that survive are left open. A count of 2^24 takes about
   17 million transfers at one output, far beyond the testbench's time, and
   the arrival metadata never reaches a port.
-* A transition of ``scan_en`` between shift and capture is not timed (see
-  Top boundary).
+* No capture mode is constrained, because the requirements name only the
+  functional and scan-shift modes. The transition of ``scan_en`` is timed
+  in ``shift`` at 10 ns, but the SE pins of the ``hclk`` chain are held
+  there and checked by the layout flow alone (see Scan enable).
+* The ``scan_en`` tree is 14 levels deep in the tile and 35 at the top.
+  It reaches the farthest SE pin about 3 ns after the die's port, which
+  suits the 10 ns shift period but would not suit an at-speed test.
 * The top's own logic synthesizes to 34,357 to 45,641 cells, above the
   plan's 17,000 and the revised 28,000, though within the size check's
   51,000. The two syntheses differ by 5,183 registers, and the reason has not

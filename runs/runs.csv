@@ -32,3 +32,5 @@ warbler_rqn_scan_slabs,warbler_rqn,3_1_place_gp,-15.3,-58.8,4.6,not routed,not r
 warbler_rqn_scan_slab_snake,warbler_rqn,3_1_place_gp,-81.9,-416.8,34.2,not routed,not run,16277,153367
 warbler_rqn_scan_strip_snake,warbler_rqn,3_1_place_gp,-74.9,-74.9,-5.3,not routed,not run,16253,151970
 warbler_rqn_scan_chains,warbler_rqn,3_1_place_gp,-63.6,-219.3,-7.0,not routed,not run,16116,149283
+rqn_tile_scan_enable,rqn_tile,6_final,0.7,0.0,4.4,0,not run,4332,24390
+warbler_rqn_scan_enable,warbler_rqn,6_1_final,1.5,0.0,9.6,not read,not run,,
