@@ -19,8 +19,10 @@ read_spef $build_dir/5_4_route.spef
 read_constraints func
 release_scan_enable
 
-# Setup and hold on extracted wires, where the tool repairs them
+# Setup and hold on extracted wires, where the tool repairs them, then any
+# slew or load limit that a long link routed round still breaks
 hook routed_repair
+hook routed_limits
 
 hold_scan_enable
 save_stage 5_4_route
