@@ -59,7 +59,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # period at most, and the 2 ns budget outside the die leaves no room for
 # it. Their enable pins are therefore held at 1, and the transition of
 # scan_en at them is not timed here. The layout flow holds it against hclk.
-set_case_analysis 1 [get_pins -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
+# The synthesized netlist has no scan flops yet, so there is nothing to hold.
+set hclk_scan_enables [get_pins -quiet -of_objects [all_registers -clock hclk] -filter "lib_pin_name == SE"]
+if {[llength $hclk_scan_enables]} {
+  # Hold the hclk chain's enables at 1, as above
+  set_case_analysis 1 $hclk_scan_enables
+}
 
 # Scan chains. Chain 42 is the AHB chain.
 set core_scan_in {}
