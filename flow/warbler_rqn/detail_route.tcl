@@ -19,10 +19,8 @@ read_spef $build_dir/5_4_route.spef
 read_constraints func
 release_scan_enable
 
-# Setup and hold on extracted wires, where the tool repairs them, then any
-# slew or load limit that a long link routed round still breaks
+# Setup and hold on extracted wires, where the tool repairs them
 hook routed_repair
-hook routed_limits
 
 hold_scan_enable
 save_stage 5_4_route

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
-load_stage 5_4_route $timing_corners func
+load_stage 5_5_eco $timing_corners func
 hook final
 
 # Fill every gap in the rows, then tie the new cells to the supplies. The

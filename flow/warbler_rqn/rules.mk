@@ -4,7 +4,7 @@ TOP = $(BUILD)/warbler_rqn
 TOP_ENV = BLOCK=warbler_rqn BUILD_DIR=$(CURDIR)/$(TOP)
 TOP_FLOW = flow/warbler_rqn/setup.tcl $(FLOW_COMMON) $(wildcard constraints/warbler_rqn.*.sdc)
 
-.PHONY: synth-top floorplan-top place-global-top place-top cts-top grt-top route-top final-top gds-top \
+.PHONY: synth-top floorplan-top place-global-top place-top cts-top grt-top route-top eco-top final-top gds-top \
   route-trial-top pictures-top routed-picture-top power-sources-top early-top signoff-top
 
 synth-top: $(TOP)/1_synth.v
@@ -14,6 +14,7 @@ place-top: $(TOP)/3_3_place.odb
 cts-top: $(TOP)/4_1_cts.odb
 grt-top: $(TOP)/5_3_grt.odb
 route-top: $(TOP)/5_4_route.odb
+eco-top: $(TOP)/5_5_eco.odb
 final-top: $(TOP)/6_1_final.odb
 gds-top: $(TOP)/6_1_final.gds
 
@@ -52,7 +53,15 @@ $(TOP)/5_4_route.odb: $(TOP)/stamps/route_top.sha
 	$(TOP_ENV) $(PNR_RUN) flow/warbler_rqn/detail_route.tcl 2>&1 | tee $(TOP)/logs/5_4_route.log
 
 # Fill, extraction and the final database, DEF, netlist and SPEF
-$(TOP)/stamps/final_top.sha: $(TOP)/5_4_route.odb FORCE
+# Routed ECO: a repeater halfway along each link that the router took so
+# far round that its load is over the slew limit
+$(TOP)/stamps/eco_top.sha: $(TOP)/5_4_route.odb FORCE
+	@$(PYTHON) scripts/stage_hash.py $@ --text "$(PNR_VERSION)" $< flow/warbler_rqn/eco.tcl $(TOP_FLOW)
+
+$(TOP)/5_5_eco.odb: $(TOP)/stamps/eco_top.sha
+	$(TOP_ENV) $(PNR_RUN) flow/warbler_rqn/eco.tcl 2>&1 | tee $(TOP)/logs/5_5_eco.log
+
+$(TOP)/stamps/final_top.sha: $(TOP)/5_5_eco.odb FORCE
 	@$(PYTHON) scripts/stage_hash.py $@ --text "$(PNR_VERSION)" $< flow/warbler_rqn/final.tcl $(TOP_FLOW)
 
 $(TOP)/6_1_final.odb: $(TOP)/stamps/final_top.sha

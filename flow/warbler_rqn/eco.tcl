@@ -1,0 +1,93 @@
+# warbler_rqn routed ECO for slew limits
+
+source $::env(FLOW_ROOT)/flow/lib/common.tcl
+
+load_stage 5_4_route $timing_corners func
+read_spef $build_dir/5_4_route.spef
+read_constraints func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# List the pins over their slew limit on extracted wires
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set violators [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+      dict set violators $pin [list $limit $slew]
+    }
+  }
+  return $violators
+}
+set violators [slew_violators]
+puts "eco: [dict size $violators] pins over their slew limit"
+
+# A link net that the router took far round has more wire than its driver
+# can take. Put a repeater halfway between its driver and the load, so
+# that each half is routed afresh with half the distance.
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] ok x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+global_route -start_incremental
+set count 0
+dict for {name figures} $violators {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [pin_location $driver] driver_x driver_y
+  lassign [pin_location $pin] load_x load_y
+  set x [expr {($driver_x + $load_x) / 2}]
+  set y [expr {($driver_y + $load_y) / 2}]
+  insert_buffer -buffer_cell $link_repeater_cell -net [get_full_name $net] -load_pins [list $name] \
+    -location [list $x $y] -buffer_name slew_repeater -net_name slew_repeater_net
+  puts [format "eco: %s at %.1f ps, repeater at (%.1f, %.1f) between (%.1f, %.1f) and (%.1f, %.1f)" \
+    $name [lindex $figures 1] $x $y $driver_x $driver_y $load_x $load_y]
+  incr count
+}
+
+# Legalize the new repeaters, and route again every net whose pins moved
+set locations [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set moved {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name] || [dict get $locations $name] ne [$inst getLocation]} {
+    lappend moved $inst
+  }
+}
+set nets {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+}
+foreach net $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: $count repeaters added, [llength $moved] cells placed or moved, [llength $nets] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_5_eco_drc.rpt -verbose 1
+check_placement
+
+# Check the limits and timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_5_eco.spef
+read_spef $build_dir/5_5_eco.spef
+read_constraints func
+set left [slew_violators]
+puts "eco: [dict size $left] pins over their slew limit after the ECO"
+dict for {name figures} $left {
+  puts [format "eco: %s still at %.1f ps (limit %.1f)" $name [lindex $figures 1] [lindex $figures 0]]
+}
+save_stage 5_5_eco
+report_stage 5_5_eco
