@@ -73,6 +73,16 @@ scheme = "synchroniser"
 from = ["u_cfg_sync.mailbox_ack*", "u_cfg_sync.counter_ack*", "u_cfg_sync.rst_local_n*"]
 reason = "mailbox acknowledge toggle, counter-read acknowledge and core reset state from clk, each into a two-flop synchronizer on hclk"
 
+# In shift, scan_en switches and is timed, so the capture paths through the
+# scan muxes are live there. No transfer between the clocks happens in that
+# mode: each chain shifts within its own clock, and a pattern's capture
+# across the clocks is not a functional transfer.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_cfg_sync.mailbox_holding*", "u_cfg_sync.counter_index_held*", "u_cfg_sync.counter_clear_held*"]
+reason = "shift mode only: held mailbox and counter-request data reach the core clock through the scan muxes, whose select scan_en is free in this mode; no functional transfer takes place while the chains shift"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_sync.mailbox_holding*"]
