@@ -169,6 +169,20 @@ dict for {clock chains} $scan_chains {
       set order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] { lindex $entry 2 }]
     }
 
+    # End no chain on the first stage of a synchronizer, which must feed its
+    # second stage alone: swap it with the nearest flop before it that is not one
+    set last [expr {[llength $order] - 1}]
+    for {set k $last} {$k >= 0 && [regexp {(^|\.)stage1(\\?\$|\\?\[|$)} [[lindex $order $k] getName]]} {incr k -1} {}
+    if {$k < 0} {
+      error "scan_stitch: every flop of the chain to [$out_term getName] is a synchronizer's first stage"
+    }
+    if {$k != $last} {
+      set swap [lindex $order $k]
+      lset order $k [lindex $order $last]
+      lset order $last $swap
+      puts "scan_stitch: [[lindex $order $k] getName] moved off the end of the chain to [$out_term getName]"
+    }
+
     # Scan input to the first flop, each flop to the next, the last to the output
     set in_net [$in_term getNet]
     if {$in_net eq "NULL"} {
