@@ -31,6 +31,7 @@ ADDED = [
     ("clock_gate_copies", "Clock gate copies", "clock tree", r"clone_\d+_\w+", CLOCK_GATE),
     ("enable_buffers", "Clock gate enable buffers", "clock tree", r"clkgate_enable\d+", BUFFER_OR_INVERTER),
     ("useful_skew", "Useful-skew clock buffers", "routed ECO", r"useful_skew\d+", BUFFER),
+    ("slew_repeaters", "Slew repeaters on routed links", "routed ECO", r"slew_repeater\d+", BUFFER),
     ("port_buffers", "Port buffers", "placement repair", r"(input|output)\d+", BUFFER),
     ("slew_buffers", "Slew, load and length buffers", "design repair", r"(load_slew|max_length)\d+", BUFFER),
     ("setup_buffers", "Setup buffers", "setup repair", r"rebuffer\d+", BUFFER_OR_INVERTER),
