@@ -86,6 +86,12 @@ check-slvt-placed:
 check-ir:
 	$(PYTHON) scripts/ir_hierarchy.py --tile-dir $(TILE_SIGNOFF) --top-dir $(TOP_SIGNOFF) --picture-dir $(TARGETS_DIR)/ir
 
+# Pictures of each level's drop on each rail at the workload power, from
+# sign-off's own maps (pictures for the run record, not a check)
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON) scripts/ir_maps.py --level rqn_tile $(TILE_SIGNOFF) 2 --level warbler_rqn $(TOP_SIGNOFF) 1 --out $(TARGETS_DIR)/ir_maps
+
 # Run each check on small cases, broken ones included
 targets-cases:
 	$(PYTHON) tests/cases/targets/run_cases.py --timer "$(PNR_RUN)" --work $(TARGETS_DIR)/cases
