@@ -21,6 +21,13 @@ if {[info exists ::env(PICTURE)] && $::env(PICTURE) eq "routed"} {
   set hidden {Layers/M1 Layers/M2 Layers/M5 Layers/M6 Tracks/Pref Tracks/Non\ Pref
     Instances/StdCells/Combinational Instances/Physical/Welltap Instances/Physical/Endcap}
 }
+# A level may hide more layers, such as a top's M8 and M9 grid, which
+# would cover everything under it
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach layer $::env(PICTURE_HIDE) {
+    lappend hidden Layers/$layer
+  }
+}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }

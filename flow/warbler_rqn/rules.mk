@@ -98,7 +98,7 @@ pictures-top: $(TOP_PICTURES)
 
 # Picture of the routed top, drawn by OpenROAD and cut to 16 colours
 routed-picture-top: $(TOP)/6_1_final.def
-	DEF=$(CURDIR)/$(TOP)/6_1_final.def IMAGE=$(CURDIR)/$(TOP)/warbler_rqn_routed.png PICTURE=routed $(TOP_ENV) \
+	DEF=$(CURDIR)/$(TOP)/6_1_final.def IMAGE=$(CURDIR)/$(TOP)/warbler_rqn_routed.png PICTURE=routed PICTURE_HIDE="M8 M9" $(TOP_ENV) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl
 	convert $(TOP)/warbler_rqn_routed.png -colors 16 -strip runs/warbler_rqn_routed.png
 	@ls -l runs/warbler_rqn_routed.png
