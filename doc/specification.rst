@@ -1506,14 +1506,14 @@ Cells by class
 ==============
 
 The table counts every instance of each level's final DEF by the flow step
-that made it, from the release run of commit ``8f7d5f6``. You get it with
-``make cell-classes`` (``scripts/cell_classes.py``), which reads the final
-DEF and the synthesized netlist of each level from the build that ``BUILD``
-names and writes ``build/cell_classes/cell_classes.txt``. An instance counts
-as synthesized when its name is in the synthesized netlist, because scan
-swap and sizing keep names. Any other instance is classed by the name and
-master that its flow step gives it, and the count fails on an instance that
-fits no class.
+that made it, from the release run of commit ``ac4a338`` (release 1.0). You
+get it with ``make cell-classes`` (``scripts/cell_classes.py``), which reads
+the final DEF and the synthesized netlist of each level from the build that
+``BUILD`` names and writes ``build/cell_classes/cell_classes.txt``. An
+instance counts as synthesized when its name is in the synthesized netlist,
+because scan swap and sizing keep names. Any other instance is classed by
+the name and master that its flow step gives it, and the count fails on an
+instance that fits no class.
 
 .. list-table::
    :header-rows: 1
@@ -1534,31 +1534,31 @@ fits no class.
      - The RTL's clock gate wrappers.
    * - Other synthesized logic
      - 11,153
-     - 25,350
+     - 25,217
      - The logic of the RTL. Layout took out 190 synthesized cells of the
-       tile and 780 of the top, buffers and cones that setup repair rebuilt.
+       tile and 1,044 of the top, buffers and cones that setup repair rebuilt.
    * - Logic rebuilt for setup
      - 92
-     - 1,067
+     - 1,876
      - Gates of the cones that setup repair rebuilt.
    * - Link repeaters
      - 0
-     - 36,308
+     - 36,661
      - Every link between tiles, between the tiles and the vault groups and
        from the configuration and reset registers to the tiles (11,938
        nets) is repeated every 100 um, or 70 um within one column, and a
        tile output gets its first repeater at the pin. See below.
    * - Buffers on routed wires
      - 0
-     - 14,886
+     - 17,194
      - Added by the repair on extracted wires, nearly all on links between
-       a repeater and its loads. That repair reported about 14,700 long
-       wires and 15,600 nets into or over the tiles that it buffers for
-       sharper edges against switching neighbours, which no limit asks
-       for.
+       a repeater and its loads, where the router took a link round a
+       crowded region and its slew or delay grew. The repair also buffers
+       long wires into or over the tiles for sharper edges against
+       switching neighbours, which no limit asks for.
    * - Hold buffers
-     - 1,395
-     - 11,289
+     - 1,393
+     - 8,505
      - Hold at FF, with 5 ps in hand in the tile and 8 ps at the top. At
        the top most of them delay the paths from the link and pass-through
        ports, whose minimum input delay is 0 ps, into the tiles. Others
@@ -1566,54 +1566,61 @@ fits no class.
        spine registers.
    * - Clock tree buffers
      - 111
-     - 1,347
+     - 525
      - The tree, and at the top a buffer at each SRAM and each tile clock
        pin.
    * - Clock gate copies
      - 461
-     - 1,168
+     - 1,251
      - Copies of clock gates near their registers, so that gated branches
        arrive with the free ones.
    * - Clock gate enable buffers
      - 67
-     - 194
+     - 278
      - Buffers that the tree builder puts on the enables of the copies.
    * - Useful-skew clock buffers
-     - 25
+     - 23
      - 0
      - The tile's routed ECO delays the clock of registers that miss setup
        from a pin.
+   * - Slew repeaters on routed links
+     - 0
+     - 4
+     - The top's routed ECO puts a repeater halfway along each routed link
+       that is still over the slew limit.
    * - Port buffers
      - 2,881
-     - 3,549
+     - 3,555
      - A buffer at each input and output port, so that each port shows one
        known load and drive.
    * - Slew, load and length buffers
      - 9
-     - 7,547
+     - 6,516
      - Design repair at placement, on the kit's average wire values, and on
        extracted wires.
    * - Setup buffers
      - 1,566
-     - 14,762
-     - Setup repair, most of it at placement on estimated wires.
+     - 0
+     - Setup repair, most of it at placement on estimated wires. The top of
+       this run met setup at placement with resizing and rebuilt logic
+       alone.
    * - Tie cells added in layout
      - 10
      - 1,058
      - One tie cell at each constant input. At the top 1,024 of them hold
        the write masks of the SRAMs high.
    * - Own cells
-     - 24,390
-     - 135,126
+     - 24,386
+     - 119,241
      -
    * - Taps and end caps
      - 1,322
-     - 20,397
+     - 20,512
      - A tap every 25 um in each row and an end cap at each row end. The
        tiles and SRAMs cut the spine's rows into many short rows.
    * - Fill and decaps
-     - 93,635
-     - 541,237
+     - 93,647
+     - 469,960
      - Every gap in the rows. The spine's rows are four fifths empty, so the
        widest decaps are placed first.
    * - Hard macros
@@ -1622,13 +1629,16 @@ fits no class.
      - Eight tiles and sixteen SRAMs.
 
 The corrected placed size is about 24,400 cells for the tile, against the
-planned 25,000, and about 135,000 for the top's own cells, against the 17,000
-of logic that was planned (28,000 after the cycle model). The die then holds
-8 x 24,390 + 135,126 = 330,246 cells besides taps, fill and macros, against
-the requirement's estimate of about 217,000. Synthesized logic makes about a
-third of the top's own cells, and 41,951 of its 42,731 synthesized cells
-remain in the layout. The sign-off size check counts synthesized cells
-alone, so it is not affected.
+planned 25,000, and about 119,000 for the top's own cells, against the
+17,000 of logic that was planned (28,000 after the cycle model). The die
+then holds 8 x 24,386 + 119,241 = 314,329 cells besides taps, fill and
+macros, against the requirement's estimate of about 217,000. Synthesized
+logic makes about a third of the top's own cells, and 41,842 of its 42,886
+synthesized cells remain in the layout. The sign-off size check counts
+synthesized cells alone, so it is not affected. The earlier release run of
+commit ``8f7d5f6`` placed 135,126 cells of its own at the top; the new
+power grid and SRAM sites of the closure work changed the routes, and the
+top of release 1.0 needs no setup buffers and 2,784 fewer hold buffers.
 
 Link repeaters are needed because of the die size. A first-stage link runs
 up to 550 um and a middle-to-merge link up to 480 um, and the router takes
@@ -1645,49 +1655,91 @@ that a layout step added was timed at SS and FF in both modes on sign-off's
 parasitics, and taken out on paper where the joined net's estimated slew
 stays under 80% of 320 ps, 5 ps of setup and 8 ps of hold remain, and no
 other buffer on the same driver has gone (``make buffer-margins
-buffer-recovery``). The estimate for the release run is below. A second
-estimate that leaves out the drive of the removed buffer gives 41,297 in all.
+buffer-recovery``). The estimate below was made on the release run of
+commit ``ac4a338`` (release 1.0), on sign-off's netlist and parasitics of
+the top. "Could go" scales the slew of the joined net by the ratio of the
+drives; "Optimistic" does not. The kept columns give the first limit that
+keeps each buffer under the first estimate. On the release run of
+``8f7d5f6`` (88,535 added buffers) the same estimate gave 33,687.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 12 12 12 9 9 9 9
 
    * - Class at the top
      - Buffers
      - Could go
+     - Optimistic
      - Kept by slew
+     - Load
+     - Setup
+     - Hold
    * - Link repeaters
-     - 36,308
-     - 14,931
-     - 18,393
+     - 36,661
+     - 15,475
+     - 20,305
+     - 18,402
+     - 60
+     - 2,709
+     - 15
    * - Buffers on routed wires
-     - 14,886
-     - 3,638
-     - 8,878
+     - 17,194
+     - 5,425
+     - 5,101
+     - 9,397
+     - 6
+     - 2,366
+     - 0
    * - Hold buffers
-     - 11,289
-     - 3,295
-     - 1,347
-   * - Port buffers
-     - 3,549
-     - 2,982
-     - 72
-   * - Slew, load and length buffers
-     - 7,547
-     - 2,524
-     - 4,034
-   * - Setup buffers
-     - 14,762
-     - 6,237
-     - 6,483
+     - 8,505
+     - 2,801
+     - 2,793
+     - 785
+     - 1,503
+     - 11
+     - 3,405
    * - Clock gate enable buffers
-     - 194
-     - 80
-     - 96
+     - 278
+     - 46
+     - 186
+     - 177
+     - 55
+     - 0
+     - 0
+   * - Port buffers
+     - 3,555
+     - 1,499
+     - 1,500
+     - 132
+     - 8
+     - 0
+     - 1,916
+   * - Slew, load and length buffers
+     - 6,516
+     - 2,294
+     - 3,243
+     - 3,214
+     - 420
+     - 580
+     - 8
+   * - Setup buffers
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
    * - All
-     - 88,535
-     - 33,687
-     - 39,303
+     - 72,709
+     - 27,540
+     - 33,128
+     - 32,107
+     - 2,052
+     - 5,666
+     - 5,344
+
+Taking out the 27,540 would bring the top to about 91,700 cells of its own.
 
 The estimate follows only the nets between buffers, so two buffers taken out
 on one path through logic each count against their own slack, and the

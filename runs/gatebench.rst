@@ -60,52 +60,54 @@ stopped and fails.
 Release netlists
 ----------------
 
-The netlists are copies of ``build/warbler_rqn/6_1_final.v`` and
-``build/rqn_tile/6_final.v`` from the release build of commit ``8f7d5f6``.
-Sign-off writes its own netlist of each level from the DEF, and the release
-run's copies hold the same lines as these files in another order (compared
-after sorting). The command was::
+The netlists are ``build/warbler_rqn/6_1_final.v`` and
+``build/rqn_tile/6_final.v`` of the release build of commit ``ac4a338``
+(release 1.0), in its own checkout, after its ``make signoff`` had run
+sign-off at both levels. The checkout's one local change was
+``runs/signoff.csv``, which that run's ``--record`` had written. The
+command was::
 
-   make gatebench THREADS=4 GATEBENCH_FLAGS="--record runs/gatebench.rst --netlist-commit 8f7d5f6"
+   make gatebench THREADS=4 GATEBENCH_FLAGS="--record runs/gatebench.rst --netlist-commit ac4a338"
 
 All twelve runs pass on the netlists, with 7.403 requests a cycle and a
-zero-load latency of 7 cycles on every path. The tables and lines below are
-written by ``scripts/gate_bench.py --record`` from that run.
+zero-load latency of 7 cycles on every path, as on the netlists of the
+earlier release run of ``8f7d5f6``. The tables and lines below are written
+by ``scripts/gate_bench.py --record`` from that run.
 
 .. Written by scripts/gate_bench.py --record from here to the end marker.
 
 The check ran as::
 
-    scripts/gate_bench.py --top-netlist build/warbler_rqn/6_1_final.v --tile-netlist build/rqn_tile/6_final.v --seed 1 --work build/checks/gatebench --record runs/gatebench.rst --netlist-commit 8f7d5f6
+    scripts/gate_bench.py --top-netlist build/warbler_rqn/6_1_final.v --tile-netlist build/rqn_tile/6_final.v --seed 1 --work build/checks/gatebench --record runs/gatebench.rst --netlist-commit ac4a338
 
 =======================  ===================================================================================================
 Input                    Value
 =======================  ===================================================================================================
-Top netlist              build/warbler_rqn/6_1_final.v (sha256 5c140a4a6252), 135150 instances, 8 of them tiles and 16 SRAMs
-Tile netlist             build/rqn_tile/6_final.v (sha256 edd1ae1b48fd), 24390 instances, 8 copies
-Netlists built from      8f7d5f6
-Bench and scripts        c67f17a
+Top netlist              build/warbler_rqn/6_1_final.v (sha256 fa2a5c42bd75), 119265 instances, 8 of them tiles and 16 SRAMs
+Tile netlist             build/rqn_tile/6_final.v (sha256 e1e74c4f0fbc), 24386 instances, 8 copies
+Netlists built from      ac4a338
+Bench and scripts        ac4a338 with local changes
 Cell start state         seed 1
 Physical-only instances  0 left out
-Run time                 89.9 s for 12 runs
-Peak memory of a run     0.86 GB
+Run time                 57.5 s for 12 runs
+Peak memory of a run     0.81 GB
 =======================  ===================================================================================================
 
 ========================  =======  =======  ======
 Run                       Verdict  Seconds  Cycles
 ========================  =======  =======  ======
-test=workload             pass     9.2      5606
-test=latency              pass     7.3      4483
-test=resets_core          pass     6.7      1131
-test=resets_ahb           pass     5.8      2359
-test=resets_both          pass     5.4      1999
-test=ahb                  pass     6.6      6673
-test=backpressure         pass     16.2     53269
-test=config               pass     6.2      7073
-test=full_rate            pass     5.2      2358
-test=backpressure,seed=2  pass     7.7      6784
-test=config,seed=3        pass     6.5      7142
-test=resets_both,seed=4   pass     6.6      2028
+test=workload             pass     4.0      5606
+test=latency              pass     3.7      4483
+test=resets_core          pass     3.2      1131
+test=resets_ahb           pass     4.5      2359
+test=resets_both          pass     4.5      1999
+test=ahb                  pass     4.5      6673
+test=backpressure         pass     9.9      53269
+test=config               pass     4.8      7073
+test=full_rate            pass     4.8      2358
+test=backpressure,seed=2  pass     5.6      6784
+test=config,seed=3        pass     3.7      7142
+test=resets_both,seed=4   pass     3.5      2028
 ========================  =======  =======  ======
 
 ========================  =====  =============
@@ -117,18 +119,18 @@ zero_load_latency_cycles  7      test=latency
 
 The verdict lines of the check::
 
-    PASS  run test=workload: BENCH PASS in 9.2 s, FIGURE throughput_rpc 7.403
-    PASS  run test=latency: BENCH PASS in 7.3 s, FIGURE zero_load_latency_cycles 7
-    PASS  run test=resets_core: BENCH PASS in 6.7 s
-    PASS  run test=resets_ahb: BENCH PASS in 5.8 s
-    PASS  run test=resets_both: BENCH PASS in 5.4 s
-    PASS  run test=ahb: BENCH PASS in 6.6 s
-    PASS  run test=backpressure: BENCH PASS in 16.2 s
-    PASS  run test=config: BENCH PASS in 6.2 s
-    PASS  run test=full_rate: BENCH PASS in 5.2 s
-    PASS  run test=backpressure,seed=2: BENCH PASS in 7.7 s
-    PASS  run test=config,seed=3: BENCH PASS in 6.5 s
-    PASS  run test=resets_both,seed=4: BENCH PASS in 6.6 s
+    PASS  run test=workload: BENCH PASS in 4.0 s, FIGURE throughput_rpc 7.403
+    PASS  run test=latency: BENCH PASS in 3.7 s, FIGURE zero_load_latency_cycles 7
+    PASS  run test=resets_core: BENCH PASS in 3.2 s
+    PASS  run test=resets_ahb: BENCH PASS in 4.5 s
+    PASS  run test=resets_both: BENCH PASS in 4.5 s
+    PASS  run test=ahb: BENCH PASS in 4.5 s
+    PASS  run test=backpressure: BENCH PASS in 9.9 s
+    PASS  run test=config: BENCH PASS in 4.8 s
+    PASS  run test=full_rate: BENCH PASS in 4.8 s
+    PASS  run test=backpressure,seed=2: BENCH PASS in 5.6 s
+    PASS  run test=config,seed=3: BENCH PASS in 3.7 s
+    PASS  run test=resets_both,seed=4: BENCH PASS in 3.5 s
     PASS  figure throughput_rpc: 7.403 from run test=workload
     PASS  figure zero_load_latency_cycles: 7 from run test=latency
     14 passed, 0 failed
@@ -152,7 +154,7 @@ Failing inputs
 --------------
 
 ``make gatebench-cases`` runs the check on four inputs made from the
-release netlists. It ties every tile's ``cfg_mid_credits`` to 1 in a copy
+netlists of the release run of ``8f7d5f6`` (not run again on release 1.0). It ties every tile's ``cfg_mid_credits`` to 1 in a copy
 of the top netlist, which is a legal limit but cuts each first-stage link
 to a quarter of a flit a cycle. It also gives a run list without the
 latency run, a time limit of 3 s for the backpressure run, and copies of

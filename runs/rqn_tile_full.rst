@@ -23,17 +23,16 @@ spine-edge credit strip the column at the east edge.
 Results
 -------
 
-The release run (``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone
-of commit ``8f7d5f6`` with an empty build folder) rebuilt the tile from RTL,
-with the input hold budget and the routed ECO, and its whole sign-off run
-(out ``build/signoff/rqn_tile_full``) ended::
+The release run of commit ``ac4a338`` (``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` from a fresh clone with an empty build folder, 2026-12-24)
+rebuilt the tile from RTL. Since the earlier release run of ``8f7d5f6`` the
+routed ECO counts the output budgets from the reference register's late
+arrival, as sign-off does, and sets no false path of its own (finding b of
+the closure work, rows ``rqn_tile_eco_outputs`` and ``release_rqn_tile`` in
+``runs.csv``), and the shift mode times ``scan_en`` (``scan_enable_shift.rst``).
+Its whole sign-off run (out ``build/signoff/rqn_tile_full``) ended::
 
     SIGNOFF PASS rqn_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-
-The figures equal those of the earlier whole run on the same flow, which
-passed 26 checks before the outline goal was added. The mutants check now
-catches 29 of 30 mutants and 20 of 20 in control logic, after the bench
-steps of ``tile_mutants.rst``.
 
 ==================================  ==================================  ==============
 Figure                              Value                               Target
@@ -41,19 +40,29 @@ Figure                              Value                               Target
 Clock latency at SS (mean)          179.7 ps                            none
 Clock skew (sign-off), port skew    54.8 ps, 38.9 ps at SS              see below, 47 ps
 Clock-pin slew at TT                44.4 ps                             60 ps
-Setup at SS (func)                  +0.7 ps                             0
-Hold at SS, TT and FF               +4.4 ps                             0
+Setup at SS (func)                  +3.3 ps, ``lnk_1_flit[48]`` to an   0
+                                    ingress FIFO head flop
+Setup at SS (shift)                 +3,668 ps                           0
+Hold at SS, TT and FF               +7.1, +8.9 and +4.4 ps              0
 Global route overflow               0                                   0
 Router and DRC deck violations      0 and 0                             0
-Workload power at TT                11.6 mW                             none
-Static IR drop, VDD and VSS         0.27% and 0.28%                     0.48%
-Cell area, cells placed             4,332 um2, 24,390                   none
+Workload power at TT                11.61 mW                            none
+Static IR drop, VDD and VSS         0.27% (1.87 mV) and 0.28%           0.48%
+                                    (1.99 mV), both at leaf clock
+                                    buffers
+Cell area, cells placed             4,332 um2, 24,386                   none
+Timing exceptions                   3, each with its reason             none
 ==================================  ==================================  ==============
 
+The earlier release run of ``8f7d5f6`` passed the same 27 checks with
+setup +0.7 ps and hold +4.4 ps, 4 exceptions and 24,390 placed cells; its
+ECO then set false paths to the tile outputs in its own session.
+
 The tree is built with a skew bound of 30 ps, as the plan sets, and the
-routed ECO then delays 25 clock leaves by about 12 ps each for setup at the
-pins, so sign-off reads 54.8 ps over the whole tree. The 100 ps limit holds
-across the hierarchy, where flat timing measures it.
+routed ECO then delays 23 clock leaves by about 12 ps each for setup at the
+pins (``useful_skew`` buffers, ``make cell-classes``), so sign-off reads
+54.8 ps over the whole tree. The 100 ps limit holds across the hierarchy,
+where flat timing measures it.
 
 Clock tree
 ----------
