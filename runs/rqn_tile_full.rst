@@ -54,6 +54,22 @@ Cell area, cells placed             4,332 um2, 24,386                   none
 Timing exceptions                   3, each with its reason             none
 ==================================  ==================================  ==============
 
+``make ir-maps`` draws sign-off's drop maps of this run, red at the 0.48%
+limit: ``rqn_tile_ir_VDD.png`` and ``rqn_tile_ir_VSS.png``. The hottest
+places are leaf clock buffers; the pass-through band at mid-height is the
+warmer stripe.
+
+.. image:: rqn_tile_ir_VDD.png
+   :width: 120
+
+``signoff run signoff/rqn_tile.toml --release --out
+build/signoff/rqn_tile_release`` on the same build then ended::
+
+    SIGNOFF PASS rqn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with its record check passing 16 of 16 figures against ``runs/signoff.csv``
+as the first run wrote it.
+
 The earlier release run of ``8f7d5f6`` passed the same 27 checks with
 setup +0.7 ps and hold +4.4 ps, 4 exceptions and 24,390 placed cells; its
 ECO then set false paths to the tile outputs in its own session.

@@ -34,3 +34,8 @@ warbler_rqn_scan_strip_snake,warbler_rqn,3_1_place_gp,-74.9,-74.9,-5.3,not route
 warbler_rqn_scan_chains,warbler_rqn,3_1_place_gp,-63.6,-219.3,-7.0,not routed,not run,16116,149283
 rqn_tile_scan_enable,rqn_tile,6_final,0.7,0.0,4.4,0,not run,4332,24390
 warbler_rqn_scan_enable,warbler_rqn,6_1_final,1.5,0.0,9.6,not read,not run,,
+warbler_rqn_grid,warbler_rqn,6_1_final,0.0,0.0,9.4,0,0,not read,not read
+release_906daa3_warbler_rqn,warbler_rqn,6_1_final,not read,not read,not read,0,not read,not read,not read
+warbler_rqn_slew_eco_trial,warbler_rqn,5_5_eco,not read,not read,not read,0,not run,not read,not read
+release_ac4a338_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
+release_ac4a338_warbler_rqn,warbler_rqn,6_1_final,11.5,0.0,7.6,0,0,not read,119241
