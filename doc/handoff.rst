@@ -8,14 +8,17 @@ between them. You integrate the top as a macro of the base die. The tile's
 own views are delivered too, because the top's GDS and timing are built on
 them and because flat timing across the hierarchy needs them.
 
-The design is not signed off. The tile ends its sign-off in SIGNOFF PASS and
-the top in SIGNOFF OPEN, with the static IR drop as its only open check (see
-Open items). The figures in these notes come from the release run, ``make
-signoff`` at commit ``8f7d5f6`` (records ``runs/rqn_tile_full.rst`` and
-``runs/warbler_rqn_full.rst``), unless a figure names another run. The
-sections on the power grid and on the top's scan chains describe that run,
-and their figures will be renewed from the final run, because both are being
-changed.
+This is release 1.0, commit ``ac4a338``. The figures in these notes come
+from its release run, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
+clone with an empty build folder (records ``runs/rqn_tile_full.rst`` and
+``runs/warbler_rqn_full.rst``), unless a figure names another run. In that
+run the tile ended its sign-off in SIGNOFF PASS. The top's whole sign-off
+gave no verdict: the machine ran out of memory 2 h 47 min in, with 27 checks
+passed and none failed, before the routing, levels, goals and record checks
+had reported (``runs/warbler_rqn_full.rst``); separate runs of the routing
+and levels checks passed later. So the top is not signed off,
+and ``make handoff``, which takes only a level that passed, has not been run
+on this build. Open items are listed at the end.
 
 Hand-off folder
 ===============
@@ -28,6 +31,9 @@ PASS or OPEN, if a file that sign-off read has changed since, or if the
 checkout's RTL, testbench, constraints, design description or SRAM model
 differ from the ones that sign-off judged. ``HANDOFF_DIR``, ``HANDOFF_RUN``
 and ``BUILD`` select the folder, the name of the run and the build to read.
+The committed manifest was written from the build of the release run of
+``8f7d5f6`` and has not been renewed for release 1.0, whose top has no
+sign-off verdict yet.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +64,10 @@ the power), these notes and the interface document under ``doc/``, and the
 run record of the IR fixes, ``runs/ir_fixes.rst``.
 
 The tile's LEF and Liberty are also committed in ``views/rqn_tile``. The
-committed copies come from the release run and will be renewed from the final
-run with ``make renew-views``. The top's sign-off compares them with the views
+committed copies were renewed in commit ``906daa3`` with ``make
+renew-views``. The tile's layout has not changed since: the release run of
+``ac4a338`` built views equal to them, and its ``rebuilt`` check passed 4
+of 4. The top's sign-off compares them with the views
 just built (``[[rebuilt]]`` in ``signoff/warbler_rqn.toml``), and a copy that
 is out of date fails that check. The top itself is timed with the built
 views, which its layout was made from. The hand-off folder takes the built
@@ -117,13 +125,13 @@ TT      129.5 ps            106.8 to 156.5 ps
 FF      102.2 ps            84.8 to 124.0 ps
 ======  ==================  =================================
 
-In the top's sign-off run, the mean clock arrival of the top's own registers
-is 462.5 ps at SS, 347.5 ps at TT and 282.7 ps at FF, and the top's clock
-skew is 53.5 ps at SS. Flat timing across the hierarchy (``make targets``,
-check-skew) reads a core clock spread of 70.9 ps at SS and 51.2 ps at FF over
-68,818 register and SRAM clock pins, against the 100 ps limit. The earliest
-registers of the eight tiles lie within 16.2 ps of one another at SS and
-20.8 ps at FF.
+In the top's sign-off sessions, the register nearest the mean clock
+arrival, which is the reference of the port budgets, is clocked at
+481.2 ps at SS, 368.4 ps at TT and 304.5 ps at FF. Flat timing across the hierarchy (``make targets``,
+check-skew) reads a core clock spread of 64.9 ps at SS and 48.8 ps at FF
+over 68,818 register and SRAM clock pins, against the 100 ps limit. The
+earliest registers of the eight tiles lie within 10.1 ps of one another at
+SS and 18.4 ps at FF.
 
 Port budgets
 ============
@@ -157,11 +165,11 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
      - ``hclk``
      - 1,000
      - 0
-   * - ``scan_en``, ``test_mode``, ``scan_in[38:0]``, ``scan_out[38:0]``
+   * - ``scan_en``, ``test_mode``, ``scan_in[41:0]``, ``scan_out[41:0]``
      - ``clk``
      - 471.5
      - 0
-   * - ``scan_in[39]``, ``scan_out[39]``
+   * - ``scan_in[42]``, ``scan_out[42]``
      - ``hclk``
      - 1,250
      - 0
@@ -171,7 +179,11 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
      - not checked
 
 In mode ``shift`` every port takes 2 ns (20% of 10 ns) outside, on its own
-clock.
+clock, ``scan_en`` included: it may change from 0 to 2 ns after a rising
+edge of ``clk``, and is timed to every scan flop and clock gate on ``clk``,
+the tiles' included. The SE pins of the 151 flops of the ``hclk`` chain are
+held at 1 in that mode and checked by the layout flow alone. ``test_mode``
+is set before a test and stays 1 through every shift and capture.
 
 The tile's budgets are the project's and stand in ``signoff/rqn_tile.toml``
 and ``constraints/rqn_tile.*.sdc``. Every tile port is registered at the tile
@@ -223,12 +235,11 @@ tiles 4 to 7. The outputs are unknown for four cycles after ``clk`` starts.
 Test ports and scan chains
 ==========================
 
-In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift`` both
-are 1, both clocks run at 100 MHz, and the reset synchronizer is bypassed.
-Every chain stays in one clock domain. The chain lengths below come from the
-scan shift simulation of the release run's final netlists (``make
-check-scan``). The top's own chains are being changed, so its rows will be
-renewed from the final run.
+In mode ``func``, ``scan_en`` and ``test_mode`` are 0. In mode ``shift``
+``test_mode`` is 1, ``scan_en`` is 1 while the chains shift and 0 for each
+capture, both clocks run at 100 MHz, and the reset synchronizer is bypassed.
+Every chain stays in one clock domain. The chain lengths below are those of
+the scan shift simulation on the final netlists (``make check-scan``).
 
 .. list-table::
    :header-rows: 1
@@ -240,14 +251,15 @@ renewed from the final run.
    * - ``scan_in[4t+j]``, ``scan_out[4t+j]``
      - chain j (0 to 3) of tile t (0 to 7), at the die edge beside the tile
      - 1,640 each
-   * - ``scan_in[38:32]``, ``scan_out[38:32]``
-     - the top's seven ``clk`` chains, south edge
-     - 2,329 or 2,330
-   * - ``scan_in[39]``, ``scan_out[39]``
+   * - ``scan_in[41:32]``, ``scan_out[41:32]``
+     - the top's ten ``clk`` chains, south edge
+     - 1,630 or 1,631
+   * - ``scan_in[42]``, ``scan_out[42]``
      - the top's ``hclk`` chain, south edge
      - 151
 
-A shift pattern therefore takes 2,330 cycles, about 23 us at 100 MHz. Each
+A shift pattern therefore takes 1,640 cycles, about 16.4 us at 100 MHz, set
+by the tile chains. Each
 scan flop passes its bit on inverted, because the ASAP7 scan flop has only an
 inverted output, so whether a chain returns the pattern inverted depends on
 its length and its inverters. The scan shift simulation reports it for each
@@ -256,18 +268,18 @@ chain.
 Bumps and supplies
 ==================
 
-This section describes the power grid of the release run. The top's grid is
-being changed, so its figures will be renewed from the final run.
-
 Bumps with 16 um pads at a 40 um pitch cover the die (304.614 by
 534.600 um) in 7 columns and 13 rows, 91 in all. The bump in column i and row
 j sits at (32.307 + 40i, 27.3 + 40j) um and is VDD where i + j is even, which
-gives 46 VDD and 45 VSS bumps. Each bump column carries a pair of M9 straps
-and each bump row a pair of M8 straps, 1.6 um wide with a 2.4 um gap, VDD
-2 um to the left of or below the bump centre and VSS 2 um to the right or
-above. The supply pins ``VDD`` and ``VSS`` of the top are the ends of these
-straps at the die edge. Sign-off feeds each rail at five points on the M9
-strap under each of its bumps (``bumps.tsv``, 230 VDD and 225 VSS points).
+gives 46 VDD and 45 VSS bumps. M9 (vertical) and M8 (horizontal) carry only
+the grid: straps of 1.48 um with gaps of 1.02 um, alternating VDD and VSS,
+so each rail has a strap every 5 um on each layer. A VDD strap centre lies
+at 1.25 um left of (M9) or below (M8) a bump centre, modulo 5 um, and a VSS
+strap centre 1.25 um right or above, so three straps of a bump's own rail
+lie wholly under its pad. The pad must join all three. The supply pins
+``VDD`` and ``VSS`` of the top are the ends of these straps at the die edge.
+Sign-off feeds each rail at five points on each of the three straps under
+each of its bumps (``bumps.tsv``, 690 VDD and 675 VSS points).
 
 The tile's supply pins ``VDD`` and ``VSS`` are its M6 straps, 0.288 um wide,
 which run across the tile every 5.4 um (23 for VDD and 24 for VSS, with an
@@ -295,17 +307,17 @@ the kit's view, so their power is an estimate everywhere it appears.
    * - Charged from the locked limits of commit ``d11f2aa`` on, the view's power alone
      - about 5.85
 
-The release run's IR figures below therefore charge each SRAM 9.85 mW. Each
+The IR figures below charge each SRAM its view's power, about 5.85 mW. Each
 IR result in the hand-off says so: ``ir_hierarchy/report.txt`` in its
 opening lines, and sign-off's own output in the ``ir/sram_power.txt`` beside
 it. The SRAM's timing rests on the kit's typical-only view with a 10% derate.
 
 ================================  =================  ===============  =========
-Static IR drop, release run       VDD                VSS              Limit
+Static IR drop, release 1.0       VDD                VSS              Limit
 ================================  =================  ===============  =========
 Tile, workload power              0.27%              0.28%            0.48%
-Top, workload power               7.67%              7.43%            1.92%
-Die, 1.25 times, tile included    9.58%              9.29%            3%
+Top, workload power               0.85%              0.86%            1.92%
+Die, 1.25 times, tile included    not run, <= 1.40%  not run, <= 1.43%  3%
 ================================  =================  ===============  =========
 
 The fixes of the IR drop, each with its timing before and after, are recorded
@@ -314,42 +326,50 @@ in ``runs/ir_fixes.rst``.
 Cells by class
 ==============
 
-The table of cells by class (``make cell-classes``, ``scripts/cell_classes.py``)
-goes here. It has not been written into these notes yet. Until it is, the
-release run gives these counts:
+The count of every final cell by the flow step that made it
+(``make cell-classes``, ``scripts/cell_classes.py``), from the release run;
+the specification's Cells by class section gives the reason for each class.
 
 ====================================  ==============  ==============
-Count, release run                    ``rqn_tile``    ``warbler_rqn``
+Class                                 ``rqn_tile``    ``warbler_rqn``
 ====================================  ==============  ==============
-Cells after synthesis                 17,963          42,731
-Cells and taps as placed              24,390          135,126
+Synthesized logic (flops)             17,773 (6,560)  41,818 (16,457)
+Logic rebuilt for setup               92              1,876
+Link and slew repeaters               0               36,665
+Buffers on routed wires               0               17,194
+Hold buffers                          1,393           8,505
+Clock tree, gate copies, skew         662             2,054
+Port, slew, load and setup buffers    4,456           10,071
+Tie cells                             10              1,058
+Own cells                             24,386          119,241
+Taps and end caps                     1,322           20,512
+Fill and decaps                       93,647          469,960
+Hard macros (tiles, SRAMs)            0               24
 ====================================  ==============  ==============
-
-Fill and decap cells come on top of the placed count, 541,237 in the top.
 
 Open items
 ==========
 
-These stand in ``signoff/pending`` or in the README's open items.
+``signoff/pending`` holds no row. These items stay open; the README lists
+them with the same figures.
 
-* The top's static IR drop fails: 7.67% (VDD) and 7.43% (VSS) at workload
-  power against 1.92%, and 9.58% and 9.29% at 1.25 times the power with the
-  tile's drop, against 3% (release run, sign-off ir and ``make check-ir``).
-  The drop gathers at the SRAMs and the vault groups at the ends of the
-  spine.
+* The top's whole sign-off has no verdict yet (see above). Separate runs of
+  its routing check (5 of 5) and levels check (1 of 1) on the same build
+  passed; goals and record are judged only in a whole run. The release run
+  of the top and ``make handoff`` wait for that verdict.
+* The IR check across the hierarchy at 1.25 times the power has not run on
+  this layout, since it reads the top's sign-off report. Sign-off's own
+  figures bound it at 1.40% (VDD) and 1.43% (VSS), against 3%.
 * The tile's clock tree is built at the plan's 30 ps bound, and the routed
   ECO's useful skew takes it to 54.8 ps (tile sign-off). The 100 ps limit
   across the hierarchy holds.
-* The eight tile clock pins lie 20.8 ps apart at FF, over the plan's 20 ps
-  (flat timing, release run).
-* The top's ``clk`` chains hold 2,329 or 2,330 flops against 1,640 in a
-  tile, so a shift pattern takes about 42% longer than with balanced chains.
-* A transition of ``scan_en`` between shift and capture is not timed, and no
-  capture mode is constrained.
 * Links within a column run in the spine with repeaters, not over the tiles
   on M7 as the plan intended.
-* The top places 135,126 cells and taps against a plan of about 40,000, most
-  of them link repeaters.
+* The top places 119,241 cells of its own against a plan of about 40,000,
+  most of them link repeaters and buffers on routed wires; about 27,500 of
+  its buffers are needed by no constraint (an estimate on paper).
+* The SE pins of the ``hclk`` chain are held in shift mode, and no capture
+  mode is constrained.
 * One tile mutant and two top mutants survive the testbench (the tile's
   clamp of a zero reorder limit, bit 24 of the VG_COUNT read data, and one
   stored arrival-stamp bit that no port shows).

@@ -141,18 +141,20 @@ Top
      - 0 and 0; DRC and routing pass
      - as T4 to T6
    * - T8
-     - Routed repair of the slew and load limits that are still broken, aimed 15% under them (flow)
-     - T7's electrical check: 3 SE pins of clock gates at 0.326 ns (limit 0.32); two rebuilds with link nets routed far round at up to 0.494 ns
-     - no change expected from the final run
-     - not read apart
-     - not read apart
-     - not read a
-     - Buffers on the nets that break limit
-   * - T9
-     - T4 to T8 in the final run, the flow that ``make signoff`` builds
-     - (the run record of the final run)
-     - 
-     - 
-     - 
-     - 
-     - 
+     - T4 to T6 in the release run of commit ``ac4a338`` (release 1.0), the flow that ``make signoff`` builds (flow)
+     - (the run record of that run, ``warbler_rqn_full.rst``)
+     - 0.85% at the SRAM ``u_vault_group_0.u_sram_high`` (109.6, 467.5) / 0.86% at a clock buffer (202.4, 455.8), with the tiles at 11.61 mW and the SRAMs at about 5.85 mW (sign-off ``ir`` of the whole run, which the kernel ended later, before its report was written); at 1.25 times with the tile's drop added not run, bounded by 1.40% / 1.43%
+     - +11.5 ps / 0 (sign-off slack sessions); flat timing +15.2 ps / 0
+     - +28.0 / +7.6 ps (sign-off); flat +7.1 / +4.4 ps
+     - 0 and 0; DRC, routing and grid checks pass
+     - As T4 to T6; the top places 119,241 cells of its own (135,126 in T0)
+
+Between T7 and T8 the top gained a routed ECO stage for the slew limit
+(``flow/warbler_rqn/eco.tcl``), which is not a change for IR drop: after
+the new grid, a few link nets that the router took round a crowded region
+ended over the 320 ps slew limit (3 pins in T7, 12 in the release build of
+commit ``906daa3``). A first attempt, a second routed repair of the limits
+in a tool hook, fixed none of them and was taken out. The ECO puts one
+repeater halfway along each such net and routes again what moved; in the
+release build it placed 4 repeaters, and sign-off's electrical check passes
+(``warbler_rqn_full.rst``).

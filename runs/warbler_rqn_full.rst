@@ -14,14 +14,207 @@ You rebuild the layout with ``make gds-top`` and run sign-off with
 ``power-sources-top``, ``route-trial-top``, ``pictures-top`` and
 ``early-top``. The tool commands behind them stand in ``tools/``.
 
-Four layouts were routed. The fourth is the one that the flow builds now,
-and the release run below judged it.
+Five layouts were routed. The fifth, with the power grid, SRAM sites and
+scan chains of the closure work, is the one that the flow builds now, and
+the release run of release 1.0 below judged it. The sections after it keep
+the record of the earlier layouts and of the release run of ``8f7d5f6``.
 
 .. image:: warbler_rqn_routed.png
    :width: 240
 
-Release run
------------
+Release 1.0: the release run of ``ac4a338``
+-------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a fresh clone of
+commit ``ac4a338`` with an empty build folder, from 20:00 UTC on 2026-12-24
+to 00:07 UTC the next day, and exited 1. It rebuilt both levels from RTL to
+GDS, ran sign-off at both levels and then the project's own checks. The
+tile's run ended in SIGNOFF PASS with 27 checks (``rqn_tile_full.rst``),
+and ``signoff run signoff/rqn_tile.toml --release`` on the same build
+passed 28 checks, its record check included.
+
+The top's whole run (out ``build/signoff/warbler_rqn_full``) started at
+21:11 and gave no verdict. At 23:58, 2 h 47 min in, the machine ran out of
+memory: three OpenROAD sessions started beside it to diagnose the routing
+check (each reading the whole top DEF) took the rest, and the kernel
+ended the sign-off process, which held 12.7 GB. By then these checks had
+reported, all of them passing::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 15 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 84 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 101 s
+    PASS  bench        16 of 16 items passed, 208 s
+    PASS  placement    4 of 4 items passed, 235 s
+    PASS  coverage     3 of 3 items passed, 254 s
+    PASS  equiv        6 of 6 items passed, 356 s
+    PASS  rtl          6 of 6 items passed, 417 s
+    PASS  crossings    11 of 11 items passed, 434 s
+    PASS  grid         7 of 7 items passed, 579 s
+    PASS  gatesim      24 of 24 items passed, 1310 s
+    PASS  mutants      2 of 2 items passed, 1356 s
+    PASS  macros       11 of 11 items passed, 2163 s
+    PASS  power        4 of 4 items passed, 2571 s
+    PASS  parasitics   3 of 3 items passed, 2666 s
+    PASS  electrical   13 of 13 items passed, 2667 s
+    PASS  slack        36 of 36 items passed, 2681 s
+    PASS  corners      11 of 11 items passed, 2682 s
+    PASS  drc          3 of 3 items passed, 3194 s
+    PASS  ir           2 of 2 items passed, 3462 s
+    PASS  lvs          7 of 7 items passed, 8868 s
+    PASS  clocks       16 of 16 items passed, 9151 s
+    PASS  constrained  19 of 19 items passed, 9151 s
+    PASS  exceptions   3 of 3 items passed, 9152 s
+    PASS  sdc          23 of 23 items passed, 9155 s
+
+The routing check had not reported, nor had levels, goals, faults and
+record, and no ``report.json`` was written, so the top's figures of
+``runs/signoff.csv`` were not renewed and ``make handoff`` can't run on this
+build. Two single-threaded sessions of the timing checks took from 22:02 to
+about 23:50 and LVS 2.5 hours, so the top's whole run takes about three
+hours on this machine with nothing else beside it.
+
+The routing check writes the router checker's markers for strips of the die
+before it sorts out the false ones at strip edges. In the ended run its
+first strips (x below 79.1 um, then strips of about 20 um) held 35 and then
+18 to 92 markers each (Metal Spacing, Min Width, end-of-line rules), many on
+link repeater nets near the west column's edge of the spine (x 70 to
+79 um); whether any stand after its sorting is not known. A bare check of
+the router's checker on the box x 50 to 80 um of the flow's DEFs, which
+also counts the false markers at its own tile edges, gave 344 markers after
+detailed routing (``5_4_route``) and 347 after the routed ECO and in the
+final DEF, so the ECO stage added at most 3 there. The flow's own router
+reports at the end of detailed routing and of the ECO were empty. A run of
+``signoff run signoff/warbler_rqn.toml --only routing`` on the same build
+was started at 00:03 UTC with nothing else beside it, and ended::
+
+    PASS  routing      5 of 5 items passed, 2443 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    SIGNOFF PARTIAL warbler_rqn (not signed off): 1 passed; ...
+
+so the markers above were all false strip-edge markers. A second run,
+``--only levels,goals``, passed ``levels`` (1 of 1: the tile passed a whole
+run on this GDS and RTL), but ``goals`` could not be judged alone: it reads
+the bench and die figures that other checks of the same run measure, and
+ended in an error for each of its 4 items. So every check of the top has
+now passed in some run of this build except ``goals``, ``faults`` (none
+listed) and ``record``, and none of that is a verdict: only a whole run's
+SIGNOFF PASS signs the top off.
+
+What changed since the release run of ``8f7d5f6``, each fix at the cause
+that its record names:
+
+* Power grid (``flow/warbler_rqn/power_grid.tcl``): M8 and M9 carry only the
+  grid, 1.48 um straps alternating VDD and VSS every 2.5 um, three straps of
+  each rail wholly under every 16 um pad; the SRAMs' own grid twice as
+  dense; every SRAM inside the outer bump rows; the SRAM clock buffers
+  5.4 um out from the macro. Rows T4 to T8 of ``ir_fixes.rst``.
+* Sign-off feeds each rail at five points on each of the three straps
+  under each bump (``bumps.tsv``, 690 VDD and 675 VSS points).
+* Ten top ``clk`` chains and one ``hclk`` chain on 43 scan ports
+  (``warbler_rqn_scan_chains.rst``), and no chain ends on a synchronizer's
+  first stage: the release build of ``906daa3`` failed the crossings check
+  on chain 37, which ended on ``u_cfg_sync.u_mailbox_request_sync.stage1``;
+  the stitch now swaps such a last flop with the nearest flop before it
+  (``scripts/scan_stitch.tcl``), and in this build it moved that flop.
+* ``scan_en`` timed in shift mode (``scan_enable_shift.rst``). The same
+  build of ``906daa3`` then failed crossings on the held mailbox and
+  counter registers in shift mode: with ``scan_en`` free there, their data
+  reach core-clock flops through the scan multiplexers, past the qualifier
+  that guards them in mode ``func``. No transfer takes place while the
+  chains shift, and ``signoff/warbler_rqn.toml`` names them in a
+  ``[[crossing]]`` of mode ``shift`` with that reason.
+* A routed ECO stage for the slew limit (``flow/warbler_rqn/eco.tcl``,
+  ``make eco-top``). The build of ``906daa3`` failed the electrical check on
+  12 pins of link nets that the router had taken round a crowded region
+  (worst 524 ps at ``link_repeater151976/A`` against 320 ps). Upsizing the
+  drivers left 7 of them over, since the wire's own RC dominates, so the
+  stage puts one repeater halfway between the driver and each load over the
+  limit, legalizes and routes again what moved. On that layout it added 12
+  repeaters and sign-off's electrical check passed 13 of 13 (trial
+  ``warbler_rqn_slew_eco_trial`` in ``runs.csv``). In this build it found 4
+  pins over, worst ``u_tile_2/xo_1_credit`` at 418.6 ps, added 4
+  repeaters, moved 7 cells and routed 14 nets again with no router
+  violation.
+
+The figures below were read from the files that the ended run left
+(``timing/*/*/sta.tsv`` for slack, ``ir/*.log`` and ``ir/*.voltage.csv``
+for the drop), since its report was never written:
+
+=============================  ===================================  ============
+Figure of the top, sign-off    Value                                Limit
+=============================  ===================================  ============
+Setup at SS, func and shift    +11.5 ps and +215.9 ps (worst of     0
+                               the slack check's SS sessions)
+Hold at SS, TT and FF          +28.0, +19.2 and +7.6 ps             0
+Router and DRC violations      flow 0; DRC deck 0; routing check    0
+                               not finished
+Workload power at TT           about 230 mW, the tiles (11.61 mW    none
+                               each) and SRAMs (about 5.85 mW
+                               each) included, as charged by ir
+Static IR drop, workload       0.85% (VDD, 5.92 mV at the SRAM      1.92%
+                               u_vault_group_0.u_sram_high) and
+                               0.86% (VSS, 6.01 mV at clock
+                               buffer clkbuf_leaf_221_clk)
+Cells placed (own)             119,241                              none
+Die                            304.614 x 534.600 um, 162,846.6 um2  162,846.7
+=============================  ===================================  ============
+
+The project's checks after the two sign-off runs gave:
+
+=============================  ================================================
+Check                          Result
+=============================  ================================================
+Floorplan                      38 of 38 passed (tile 15, top 23)
+Scan shift                     52 of 52 passed: 32 tile chains of 1,640 flops,
+                               ten ``clk`` chains of 1,630 or 1,631 and one
+                               ``hclk`` chain of 151
+Four-state reset, netlists     40 of 40 passed, no control output unknown
+Bench on final netlists        14 of 14 passed, 7.403 requests a cycle,
+                               latency 7 cycles (``gatebench.rst``)
+Flat timing, 4 sessions        44 of 44 passed (see below)
+Skew across the hierarchy      64.9 ps at SS, 48.8 ps at FF (at most 100)
+SLVT share                     0% in the tile, the top and the die
+IR at 1.25 x power             **failed to run**: it reads the top's
+                               ``report.json``, which the ended run
+                               never wrote
+=============================  ================================================
+
+Flat timing (``make targets``) linked both final netlists with sign-off's
+parasitics of each level and timed each mode at SS and FF in a session of
+its own:
+
+=======  ======  ==========  =========
+Mode     Corner  Setup (ps)  Hold (ps)
+=======  ======  ==========  =========
+func     SS      +15.2       +7.1
+func     FF      +364.0      +4.4
+shift    SS      +210.3      +7.1
+shift    FF      +590.2      +4.4
+=======  ======  ==========  =========
+
+The earliest registers of the eight tiles lie within 10.1 ps of one
+another at SS and 18.4 ps at FF, against the plan's 20 ps for the tile
+clock pins (20.8 ps at FF in the release run of ``8f7d5f6``).
+
+The worst paths of the die at SS, from flat timing:
+
+* Setup, func: +15.2 ps from ``u_tile_7/u_stage1.g_output[1].held[83]`` to
+  ``u_tile_0/u_mid_switch.g_input[1].u_fifo.g_entry[3].stored[83]``, a
+  first-stage link from tile 7 across the spine to tile 0; the worst link
+  groups are the first-stage links (+15.2 ps) and the configuration links
+  (+20.9 ps).
+* Hold, func: +7.1 ps inside tile 7, from a middle-switch output register
+  to the scan input of a FIFO entry.
+* Setup, shift: +210.3 ps from ``u_cfg_sync.counter_index_held[2]`` to
+  ``u_cfg_sync.counter_result[3]``, the shift-mode path through the scan
+  multiplexers that the crossing entry above names.
+
+Release run of ``8f7d5f6``
+--------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` ran from a fresh clone of
 commit ``8f7d5f6`` with an empty build folder. It rebuilt both levels
