@@ -312,13 +312,13 @@ IR result in the hand-off says so: ``ir_hierarchy/report.txt`` in its
 opening lines, and sign-off's own output in the ``ir/sram_power.txt`` beside
 it. The SRAM's timing rests on the kit's typical-only view with a 10% derate.
 
-================================  =================  ===============  =========
-Static IR drop, release 1.0       VDD                VSS              Limit
-================================  =================  ===============  =========
-Tile, workload power              0.27%              0.28%            0.48%
-Top, workload power               0.85%              0.86%            1.92%
+================================  =================  =================  =========
+Static IR drop, release 1.0       VDD                VSS                Limit
+================================  =================  =================  =========
+Tile, workload power              0.27%              0.28%              0.48%
+Top, workload power               0.85%              0.86%              1.92%
 Die, 1.25 times, tile included    not run, <= 1.40%  not run, <= 1.43%  3%
-================================  =================  ===============  =========
+================================  =================  =================  =========
 
 The fixes of the IR drop, each with its timing before and after, are recorded
 in ``runs/ir_fixes.rst``.
