@@ -143,9 +143,9 @@ Top
    * - T8
      - T4 to T6 in the release run of commit ``ac4a338`` (release 1.0), the flow that ``make signoff`` builds (flow)
      - (the run record of that run, ``warbler_rqn_full.rst``)
-     - 0.85% at the SRAM ``u_vault_group_0.u_sram_high`` (109.6, 467.5) / 0.86% at a clock buffer (202.4, 455.8), with the tiles at 11.61 mW and the SRAMs at about 5.85 mW (sign-off ``ir`` of the whole run, which the kernel ended later, before its report was written); at 1.25 times with the tile's drop added not run, bounded by 1.40% / 1.43%
-     - +11.5 ps / 0 (sign-off slack sessions); flat timing +15.2 ps / 0
-     - +28.0 / +7.6 ps (sign-off); flat +7.1 / +4.4 ps
+     - 0.85% at the SRAM ``u_vault_group_0.u_sram_high`` (109.6, 467.5) / 0.86% at a clock buffer (202.4, 455.8), with the tiles at 11.61 mW and the SRAMs at about 5.85 mW (sign-off ``ir``, the same in the ended first run and in the second whole run, which passed); at 1.25 times with the tile's drop added 1.06% (7.40 mV, same SRAM) / 1.07% (7.51 mV, same clock buffer), ``make check-ir`` on the second run's report
+     - +11.5 ps / 0 (sign-off slack); flat timing +15.2 ps / 0
+     - +28.0 / +7.6 ps (sign-off slack); flat +7.1 / +4.4 ps
      - 0 and 0; DRC, routing and grid checks pass
      - As T4 to T6; the top places 119,241 cells of its own (135,126 in T0)
 

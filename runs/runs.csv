@@ -38,4 +38,4 @@ warbler_rqn_grid,warbler_rqn,6_1_final,0.0,0.0,9.4,0,0,not read,not read
 release_906daa3_warbler_rqn,warbler_rqn,6_1_final,not read,not read,not read,0,not read,not read,not read
 warbler_rqn_slew_eco_trial,warbler_rqn,5_5_eco,not read,not read,not read,0,not run,not read,not read
 release_ac4a338_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
-release_ac4a338_warbler_rqn,warbler_rqn,6_1_final,11.5,0.0,7.6,0,0,not read,119241
+release_ac4a338_warbler_rqn,warbler_rqn,6_1_final,11.5,0.0,7.6,0,0,19585,119241

@@ -104,6 +104,77 @@ now passed in some run of this build except ``goals``, ``faults`` (none
 listed) and ``record``, and none of that is a verdict: only a whole run's
 SIGNOFF PASS signs the top off.
 
+The top's whole sign-off, run again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-25 the same build (the fresh clone of ``ac4a338``, unchanged
+since ``make signoff`` built it) was signed off again with the step that
+``make signoff`` runs for the top, ``signoff run signoff/warbler_rqn.toml
+--record --out build/signoff/warbler_rqn_full``, started at 01:33 UTC. For
+about 2 h 10 min of it a release run of the top was tried beside it, at a
+lower priority and marked for the out-of-memory killer first; a watchdog
+of the session ended that release run three times when the free memory
+fell under 2.5 GB (peak use 45 GB of 47), and the recorded run was never
+short of memory. It ended at 04:31 UTC, 2 h 58 min in::
+
+    PASS  routing      5 of 5 items passed, 10678 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_throughput_rpc=7.422 bench_zero_load_latency_cycles=7 synth_cells=42862 die_area_um2=1.6285e+05 core_area_um2=1.539e+05 cell_area_um2=19585 wire_length_um=3.8595e+06 power_mw=230.39 period_ns=0.943 setup_slack_ns=0.011478 hold_slack_ns=0.007637 timed_endpoints=1.1065e+05 exceptions=40 excepted_endpoints=690 max_delays_ns=0.943
+    SIGNOFF PASS warbler_rqn: 30 passed; not applicable: frozen, antenna, faults, record
+
+Every check that the ended run had passed passed again with the same
+number of items, the slack, IR and power figures of the table below were
+the same, and routing, levels and goals, which it never reached, passed
+too. The top's rows of
+``runs/signoff.csv`` are this run's. Excerpts of its report
+(``report.json``):
+
+* slack: setup +11.478 ps at SS (``u_tile_7/xo_1_flit[83]`` to
+  ``u_tile_0/mi_1_flit[83]``), +178.7 ps at TT, +244.7 ps at FF; hold
+  +28.0 ps at SS, +19.2 ps at TT, +7.6 ps at FF
+  (``u_vault_group_2.u_release.release_credit[12]`` to the scan input of
+  ``u_vault_group_3.u_output_stage.vg_flit[70]``); shift-mode setup
+  +215.9 ps at SS; minimum period slack of the tile's clock pin +3.1 ps at
+  SS. 36 of 36 items.
+* clocks: 16,481 clock pins in each mode; port skew of ``clk`` 27.4 ps at
+  SS (at most 47.15) over 1,871 port registers; clock slew 42.76 ps at TT
+  (at most 60).
+* electrical: 0 pins over the slew limit, worst ``u_tile_2/mi_2_flit[45]``
+  182.9 ps at SS (at most 314.9).
+* ir: VDD 0.846% (5.92 mV at ``u_vault_group_0.u_sram_high.u_macro``),
+  VSS 0.859% (6.01 mV at ``clkbuf_leaf_221_clk``), at most 1.92%.
+* power: 230.4 mW at TT on the workload run, each tile at the 11.61 mW of
+  its own run.
+* routing: 0 of 136,240 signal nets open, 0 violations, 0 shorts, 0 nets
+  above M7. lvs: 0 opens, 0 shorts, 0 of 3,560 ports unlabelled. drc: 258
+  rules on 335 of 1,674 windows, 0 judged markers.
+* coverage: lines 99.172% (479 of 483), branches 98.83% (169 of 171).
+  mutants: 28 of 30 (one more proved equivalent), control 20 of 20.
+* size: 42,849 synthesized cells, buffers and ties aside (at most 51,000;
+  34,000 planned).
+
+``make check-ir``, the one project check that the first run could not
+give, then ran on this report and the tile's (18 s): at 1.25 times the
+workload power with each tile's own drop added, VDD 1.06% (7.40 mV at
+``u_vault_group_0.u_sram_high.u_macro``) and VSS 1.07% (7.51 mV at
+``clkbuf_leaf_221_clk``), at most 3%, 0 of 1,564,569 points over; 2
+passed, 0 failed. Its maps are ``warbler_rqn_release_ir125_VDD.png`` and
+``warbler_rqn_release_ir125_VSS.png``, and ``make ir-maps`` drew the
+sign-off maps at the workload power, ``warbler_rqn_release_ir_VDD.png`` and
+``warbler_rqn_release_ir_VSS.png`` (red at 1.92%):
+
+.. image:: warbler_rqn_release_ir125_VDD.png
+   :width: 240
+
+The other project checks of ``make signoff`` (floorplan, scan, four-state
+reset, gate bench, flat timing, skew, SLVT) were not run again: they ran in
+the first run on this build and passed, reading the same layout, and flat
+timing and the skew check read that run's sign-off netlist and parasitics,
+which the second run wrote again from the same database.
+
 What changed since the release run of ``8f7d5f6``, each fix at the cause
 that its record names:
 
@@ -140,9 +211,9 @@ that its record names:
   repeaters, moved 7 cells and routed 14 nets again with no router
   violation.
 
-The figures below were read from the files that the ended run left
+The figures below were first read from the files that the ended run left
 (``timing/*/*/sta.tsv`` for slack, ``ir/*.log`` and ``ir/*.voltage.csv``
-for the drop), since its report was never written:
+for the drop), and the report of the second run above gave the same:
 
 =============================  ===================================  ============
 Figure of the top, sign-off    Value                                Limit
@@ -151,7 +222,7 @@ Setup at SS, func and shift    +11.5 ps and +215.9 ps (worst of     0
                                the slack check's SS sessions)
 Hold at SS, TT and FF          +28.0, +19.2 and +7.6 ps             0
 Router and DRC violations      flow 0; DRC deck 0; routing check    0
-                               not finished
+                               0 (second run)
 Workload power at TT           about 230 mW, the tiles (11.61 mW    none
                                each) and SRAMs (about 5.85 mW
                                each) included, as charged by ir
@@ -178,9 +249,10 @@ Bench on final netlists        14 of 14 passed, 7.403 requests a cycle,
 Flat timing, 4 sessions        44 of 44 passed (see below)
 Skew across the hierarchy      64.9 ps at SS, 48.8 ps at FF (at most 100)
 SLVT share                     0% in the tile, the top and the die
-IR at 1.25 x power             **failed to run**: it reads the top's
-                               ``report.json``, which the ended run
-                               never wrote
+IR at 1.25 x power             failed to run in the first run, since
+                               the ended run wrote no ``report.json``;
+                               on the second run's report 2 of 2 passed,
+                               VDD 1.06% and VSS 1.07% (at most 3%)
 =============================  ================================================
 
 Flat timing (``make targets``) linked both final netlists with sign-off's
