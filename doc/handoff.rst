@@ -13,12 +13,13 @@ from its release run, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
 clone with an empty build folder (records ``runs/rqn_tile_full.rst`` and
 ``runs/warbler_rqn_full.rst``), unless a figure names another run. In that
 run the tile ended its sign-off in SIGNOFF PASS. The top's whole sign-off
-gave no verdict: the machine ran out of memory 2 h 47 min in, with 27 checks
-passed and none failed, before the routing, levels, goals and record checks
-had reported (``runs/warbler_rqn_full.rst``); separate runs of the routing
-and levels checks passed later. So the top is not signed off,
-and ``make handoff``, which takes only a level that passed, has not been run
-on this build. Open items are listed at the end.
+was ended by the kernel 2 h 47 min in, for want of memory, with 27 checks
+passed and none failed. The same step then ran again on the same build and
+ended in SIGNOFF PASS with 30 checks passed, and the top's figures here are
+that run's. Both levels are signed off, the release runs of both levels
+(``signoff run ... --release``) passed on this build, and ``make handoff``
+gathered the hand-off from it (``runs/release_1.0.rst``). Open items are
+listed at the end.
 
 Hand-off folder
 ===============
@@ -31,9 +32,9 @@ PASS or OPEN, if a file that sign-off read has changed since, or if the
 checkout's RTL, testbench, constraints, design description or SRAM model
 differ from the ones that sign-off judged. ``HANDOFF_DIR``, ``HANDOFF_RUN``
 and ``BUILD`` select the folder, the name of the run and the build to read.
-The committed manifest was written from the build of the release run of
-``8f7d5f6`` and has not been renewed for release 1.0, whose top has no
-sign-off verdict yet.
+The committed manifest was written by ``make handoff`` from the build of
+release 1.0, with the two signed-off runs ``rqn_tile_full`` and
+``warbler_rqn_full``.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +318,7 @@ Static IR drop, release 1.0       VDD                VSS                Limit
 ================================  =================  =================  =========
 Tile, workload power              0.27%              0.28%              0.48%
 Top, workload power               0.85%              0.86%              1.92%
-Die, 1.25 times, tile included    not run, <= 1.40%  not run, <= 1.43%  3%
+Die, 1.25 times, tile included    1.06%              1.07%              3%
 ================================  =================  =================  =========
 
 The fixes of the IR drop, each with its timing before and after, are recorded
@@ -353,13 +354,8 @@ Open items
 ``signoff/pending`` holds no row. These items stay open; the README lists
 them with the same figures.
 
-* The top's whole sign-off has no verdict yet (see above). Separate runs of
-  its routing check (5 of 5) and levels check (1 of 1) on the same build
-  passed; goals and record are judged only in a whole run. The release run
-  of the top and ``make handoff`` wait for that verdict.
-* The IR check across the hierarchy at 1.25 times the power has not run on
-  this layout, since it reads the top's sign-off report. Sign-off's own
-  figures bound it at 1.40% (VDD) and 1.43% (VSS), against 3%.
+* No single ``make signoff`` has yet passed from start to end: the top's
+  sign-off passed in a second whole run on the same build (see above).
 * The tile's clock tree is built at the plan's 30 ps bound, and the routed
   ECO's useful skew takes it to 54.8 ps (tile sign-off). The 100 ps limit
   across the hierarchy holds.
@@ -370,6 +366,13 @@ them with the same figures.
   its buffers are needed by no constraint (an estimate on paper).
 * The SE pins of the ``hclk`` chain are held in shift mode, and no capture
   mode is constrained.
+* Flat timing (``make targets``) reports, without judging them, paths
+  from the top's ports. It counts their budgets from the mean clock
+  arrival over every register of the die, the tiles' included, and there
+  reads -0.2 ps of hold at FF from ``lnk_12_flit[48]`` to an ingress FIFO
+  entry of ``u_tile_6`` (release run of ``ac4a338``). The top's sign-off
+  counts them from the top's own registers, as its SDC states, and its
+  worst hold at FF over every path is +7.6 ps.
 * One tile mutant and two top mutants survive the testbench (the tile's
   clamp of a zero reorder limit, bit 24 of the VG_COUNT read data, and one
   stored arrival-stamp bit that no port shows).

@@ -169,9 +169,11 @@ sign-off maps at the workload power, ``warbler_rqn_release_ir_VDD.png`` and
 .. image:: warbler_rqn_release_ir125_VDD.png
    :width: 240
 
+``make check-slvt`` ran again on the second run's netlists and passed 3
+of 3 with the same counts (24,386 tile cells, 119,241 top cells, 0 SLVT).
 The other project checks of ``make signoff`` (floorplan, scan, four-state
-reset, gate bench, flat timing, skew, SLVT) were not run again: they ran in
-the first run on this build and passed, reading the same layout, and flat
+reset, gate bench, flat timing, skew) were not run again: they ran in the
+first run on this build and passed, reading the same layout, and flat
 timing and the skew check read that run's sign-off netlist and parasitics,
 which the second run wrote again from the same database.
 
