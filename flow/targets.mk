@@ -137,3 +137,21 @@ buffer-margins:
 buffer-recovery:
 	$(PYTHON) scripts/buffer_recovery.py --margins $(BUFFER_MARGIN_DIR) --out $(CELL_CLASSES_DIR)/buffer_recovery.txt \
 	  --decisions $(CELL_CLASSES_DIR)/buffer_decisions.tsv
+
+# Measure the top's links by group and layer, and the free tracks at the
+# spine and channel cuts. Like the cell classes, these targets only read
+# LINK_LAYERS_BUILD and write to the checkout's own build folder.
+LINK_LAYERS_BUILD ?= $(BUILD)
+LINK_LAYERS_DEF   ?= $(LINK_LAYERS_BUILD)/warbler_rqn/6_1_final.def
+LINK_LAYERS_TILE  ?= $(LINK_LAYERS_BUILD)/rqn_tile/views/rqn_tile.lef
+LINK_LAYERS_LEFS  ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(LINK_LAYERS_TILE)
+LINK_LAYERS_DIR   ?= build/link_layers
+
+.PHONY: link-layers link-layers-cases
+link-layers:
+	$(PYTHON) scripts/link_layers.py --def $(LINK_LAYERS_DEF) $(foreach lef,$(LINK_LAYERS_LEFS),--lef $(lef)) --out $(LINK_LAYERS_DIR)
+
+link-layers-cases:
+	$(PYTHON) tests/cases/link_layers/run_cases.py --work $(LINK_LAYERS_DIR)/cases
