@@ -155,3 +155,20 @@ link-layers:
 
 link-layers-cases:
 	$(PYTHON) tests/cases/link_layers/run_cases.py --work $(LINK_LAYERS_DIR)/cases
+
+# Derive the link repeater spacing of each layer, calibrated on the routed
+# top and its slow-corner SPEF. It only reads REPEATER_SPACING_BUILD.
+REPEATER_SPACING_BUILD  ?= $(BUILD)
+REPEATER_SPACING_DIR    ?= build/repeater_spacing
+REPEATER_SPACING_TARGET ?= 208
+SPACING_TIMER           ?= sta -no_init -no_splash -exit
+
+.PHONY: repeater-spacing repeater-spacing-cases
+repeater-spacing:
+	$(PYTHON) scripts/repeater_spacing.py --def $(REPEATER_SPACING_BUILD)/warbler_rqn/6_1_final.def \
+	  --spef $(REPEATER_SPACING_BUILD)/signoff/warbler_rqn_full/parasitics/SS.spef \
+	  --tile-liberty $(REPEATER_SPACING_BUILD)/rqn_tile/views/rqn_tile_SS.lib --platform $(PLATFORM_DIR) \
+	  --timer "$(SPACING_TIMER)" --target $(REPEATER_SPACING_TARGET) --out $(REPEATER_SPACING_DIR)
+
+repeater-spacing-cases:
+	$(PYTHON) tests/cases/repeater_spacing/run_cases.py --timer "$(SPACING_TIMER)" --work $(REPEATER_SPACING_DIR)/cases
