@@ -366,13 +366,12 @@ them with the same figures.
   its buffers are needed by no constraint (an estimate on paper).
 * The SE pins of the ``hclk`` chain are held in shift mode, and no capture
   mode is constrained.
-* Flat timing (``make targets``) reports, without judging them, paths
-  from the top's ports. It counts their budgets from the mean clock
-  arrival over every register of the die, the tiles' included, and there
-  reads -0.2 ps of hold at FF from ``lnk_12_flit[48]`` to an ingress FIFO
-  entry of ``u_tile_6`` (release run of ``ac4a338``). The top's sign-off
-  counts them from the top's own registers, as its SDC states, and its
-  worst hold at FF over every path is +7.6 ps.
+* Flat timing (``make targets``) judges the paths from and to the top's
+  ports and counts their budgets from the top's own registers, as the top's
+  sign-off does (``runs/flat_port_budgets.rst``). On the release run of
+  ``ac4a338`` its worst port hold at FF is +8.2 ps, from
+  ``ahb_hwdata[29]``, where the sign-off timer reads +15.4 ps on the same
+  path. The two timers differ in one AO32x1 cell on it, not yet explained.
 * One tile mutant and two top mutants survive the testbench (the tile's
   clamp of a zero reorder limit, bit 24 of the VG_COUNT read data, and one
   stored arrival-stamp bit that no port shows).

@@ -30,8 +30,8 @@ targets-placed:
 # netlists and parasitics, with CORNER standing for the corner.
 define flat_sessions
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  session=$(FLAT_OUT)/$${mode}_$$corner; rm -rf $$session; mkdir -p $$session; \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_DIR=$(CURDIR)/$$session \
+	  session=$(abspath $(FLAT_OUT))/$${mode}_$$corner; rm -rf $$session; mkdir -p $$session; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_DIR=$$session \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	  FLAT_TILE_SPEF=$(subst CORNER,$$corner,$(FLAT_TILE_SPEF)) FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) \
 	  FLAT_SDC=constraints/warbler_rqn.$$mode.sdc \
@@ -61,9 +61,9 @@ flat-timing-placed: FLAT_TILE_SPEF = $(FLAT_ESTIMATES)/rqn_tile/rqn_tile.spef
 flat-timing-placed: FLAT_TOP_SPEF = $(FLAT_ESTIMATES)/warbler_rqn/warbler_rqn.spef
 flat-timing-placed:
 	@mkdir -p $(FLAT_ESTIMATES)/rqn_tile $(FLAT_ESTIMATES)/warbler_rqn
-	FLAT_DIR=$(CURDIR)/$(FLAT_ESTIMATES)/rqn_tile FLAT_ESTIMATE_DEF=$(BUILD)/rqn_tile/$(FLAT_STAGE).def \
+	FLAT_DIR=$(abspath $(FLAT_ESTIMATES))/rqn_tile FLAT_ESTIMATE_DEF=$(BUILD)/rqn_tile/$(FLAT_STAGE).def \
 	  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_ESTIMATES)/rqn_tile.log | grep '^flat:'
-	FLAT_DIR=$(CURDIR)/$(FLAT_ESTIMATES)/warbler_rqn FLAT_ESTIMATE_DEF=$(BUILD)/warbler_rqn/$(FLAT_STAGE).def \
+	FLAT_DIR=$(abspath $(FLAT_ESTIMATES))/warbler_rqn FLAT_ESTIMATE_DEF=$(BUILD)/warbler_rqn/$(FLAT_STAGE).def \
 	  FLAT_ESTIMATE_LEF=$(BUILD)/rqn_tile/views/rqn_tile.lef \
 	  $(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(FLAT_ESTIMATES)/warbler_rqn.log | grep '^flat:'
 	$(flat_sessions)

@@ -121,11 +121,87 @@ set cell_count [llength [get_cells -hierarchical *]]
 item parasitics [expr {$unannotated <= 0.01 * $cell_count}] \
   "$unannotated drivers without parasitics among $cell_count cells (at most 1%)"
 
-# Read the mode's constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $sdc
+# Read the mode's constraints as before the tree, and hold back the port
+# delays. The SDC's own pick of a reference register would count every
+# register of the die here, the tiles' included, where sign-off of the top
+# counts the top's own registers. Each delay is set once the tree is timed.
+set ::clock_tree_built 0
+set port_delays {}
+proc hold_back {command args} {
+  lappend ::port_delays [list $command $args]
+}
+foreach command {set_input_delay set_output_delay} {
+  rename ::$command ::timer_$command
+  interp alias {} ::$command {} hold_back $command
+}
+set read_status [catch { read_sdc $sdc } read_error]
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} ::$command {}
+  rename ::timer_$command ::$command
+}
+if {$read_status} {
+  input_error "the timer could not read $sdc: $read_error"
+}
 set_propagated_clock [all_clocks]
-puts "flat: read $sdc"
+puts "flat: read $sdc, [llength $port_delays] port delays held back"
+
+# Pick the reference of one clock as the top's SDC does in the top's own
+# session: among the top's rising-edge registers, SRAMs and clock gates
+# aside, the one whose clock arrival, midway between early and late, lies
+# nearest their mean
+proc reference_register {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[string match u_tile_* $name] || [get_property $cell ref_name] eq $::sram_cell} {
+      continue
+    }
+    set gates_clock 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[llength [get_property $output clocks]]} {
+        set gates_clock 1
+      }
+    }
+    if {$gates_clock} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) >= 1e6 || abs($late) >= 1e6} {
+      input_error "no clock arrival at $name"
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2}] $pin]
+  }
+  if {![llength $arrivals]} {
+    input_error "no register of the top is clocked by $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 1 }]] / [llength $arrivals]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap arrival $arrivals {
+    list [expr {abs([lindex $arrival 1] - $mean)}] {*}$arrival
+  }]]]
+  lassign [lindex $ranked 0] offset name arrival pin
+  puts [format "flat: reference of %s is %s at %.2f ps, mean of %d top registers %.2f ps" \
+    $clock $name $arrival [llength $arrivals] $mean]
+  return $pin
+}
+
+# Set the port delays again, each counted from its clock's reference
+set references {}
+foreach delay $port_delays {
+  lassign $delay command arguments
+  set at [lsearch -exact $arguments -clock]
+  if {$at >= 0 && [lsearch -glob $arguments -reference_pin] < 0} {
+    set clock [get_full_name [get_clocks [lindex $arguments $at+1]]]
+    if {![dict exists $references $clock]} {
+      dict set references $clock [reference_register $clock]
+    }
+    set arguments [linsert $arguments $at+2 -reference_pin [dict get $references $clock]]
+  }
+  if {[catch { $command {*}$arguments } message]} {
+    input_error "the timer refused a port delay of $sdc: $message"
+  }
+}
 
 # Find the worst path of one kind, as {slack startpoint endpoint}, or empty
 proc worst_path {side args} {
@@ -148,10 +224,7 @@ proc format_slack {worst} {
   return [format "%.1f ps from %s to %s" $slack $start $end]
 }
 
-# Time every path between registers and SRAMs. Paths from and to the top's
-# ports are only reported, and sign-off of the top judges them, because here
-# their budgets count from the mean clock arrival over every register of the
-# die, the tiles' included, and not over the top's own registers.
+# Time every path between registers and SRAMs
 set report [open $out_dir/report.txt w]
 puts $report "Flat timing, mode $mode, corner $corner, $parasitics parasitics"
 set registers [all_registers]
@@ -164,17 +237,51 @@ set missed [find_timing_paths -path_delay max -from $registers -to $registers -g
 set tns [tcl::mathop::+ 0.0 {*}[lmap end $missed { get_property $end slack }]]
 item setup [expr {[lindex $setup 0] >= 0}] "worst [format_slack $setup], TNS [format %.1f $tns] ps over [llength $missed] endpoints"
 item hold [expr {[lindex $hold 0] >= 0}] "worst [format_slack $hold]"
+puts $report "\nWorst setup and hold paths between registers"
+sta::with_output_to_variable text { report_checks -from $registers -to $registers -path_delay min_max -format full_clock_expanded -digits 1 }
+puts $report $text
 
-# Report the port paths too
+# Time the paths from the top's inputs and to its outputs
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set ports [open $out_dir/ports.tsv w]
+puts $ports "check\tslack_ps\tstartpoint\tendpoint"
+foreach {side check} {max setup min hold} {
+  set ends [concat \
+    [find_timing_paths -path_delay $side -from $inputs -group_path_count 20 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay $side -to $outputs -group_path_count 20 -endpoint_path_count 1]]
+  set worst [lrange [lsort -real -index 0 [lmap end $ends {
+    set start [get_property $end startpoint]
+    set finish [get_property $end endpoint]
+    list [get_property $end slack] [get_full_name $start] [get_full_name $finish] $start $finish
+  }]] 0 19]
+  if {![llength $worst]} {
+    input_error "the timer found no $check path from or to a port"
+  }
+  foreach path $worst {
+    puts $ports [join [list $check [format %.1f [lindex $path 0]] {*}[lrange $path 1 2]] "\t"]
+  }
+  foreach path [lrange $worst 0 2] {
+    puts "flat: port $check [format_slack $path]"
+  }
+  item "port $check" [expr {[lindex $worst 0 0] >= 0}] "worst [format_slack [lindex $worst 0]]"
+  puts $report "\nWorst port $check path"
+  sta::with_output_to_variable text {
+    report_checks -path_delay $side -from [lindex $worst 0 3] -to [lindex $worst 0 4] -format full_clock_expanded -digits 1
+  }
+  puts $report $text
+}
+close $ports
+
+# Judge every path of the mode, exceptions and clock gates included
 sta::with_output_to_variable text { report_tns -digits 1 }
 if {![regexp {(-?[\d.]+)\s*$} $text -> all_tns]} {
   input_error "no total negative slack in the timer's report"
 }
-puts "flat: with port paths, worst setup [format_slack [worst_path max]], TNS $all_tns ps"
-puts "flat: with port paths, worst hold [format_slack [worst_path min]]"
-puts $report "\nWorst setup and hold paths between registers"
-sta::with_output_to_variable text { report_checks -from $registers -to $registers -path_delay min_max -format full_clock_expanded -digits 1 }
-puts $report $text
+set all_setup [worst_path max]
+set all_hold [worst_path min]
+item "all paths" [expr {$all_setup ne {} && $all_hold ne {} && [lindex $all_setup 0] >= 0 && [lindex $all_hold 0] >= 0}] \
+  "worst setup [format_slack $all_setup], TNS $all_tns ps, worst hold [format_slack $all_hold]"
 
 # Time each link between tiles and from tiles to the spine. A link is found
 # by its driving pins alone, because a tile output and the next tile's input

@@ -107,6 +107,8 @@ def tile():
     module.flop("pt_reg", "pt_in_valid", "pt_out_valid")
     module.port("cfg_valid", "I")
     module.flop("cfg_valid_reg", "cfg_valid", "cfg_valid_held")
+    module.port("lnk_0_valid", "I")
+    module.flop("lnk_0_reg", "lnk_0_valid", "lnk_0_arrived")
     return module
 
 
@@ -157,6 +159,14 @@ def top(miswired):
             pins[upper]["pt_out_valid"] = (f"pt_{upper}_{lower}", "O")
             pins[lower]["pt_in_valid"] = (f"pt_{upper}_{lower}", "I")
         pins[column[-1]]["pt_out_valid"] = (f"pt_{column[-1]}_out", "O")
+
+    # Bring a link port to each tile and a vault-group output out of the top
+    for tile_index in range(8):
+        module.port(f"lnk_{2 * tile_index}_valid", "I")
+        pins[tile_index]["lnk_0_valid"] = (f"lnk_{2 * tile_index}_valid", "I")
+    for group in range(8):
+        module.port(f"vg_{group}_valid", "O")
+        module.flop(f"u_vault_group_{group}.output_reg", f"u_vault_group_{group}.merged_1", f"vg_{group}_valid")
 
     # Feed every tile the configuration flag
     module.flop("u_cfg_sync.cfg_valid_reg", "u_cfg_sync.cfg_valid_next", "cfg_valid")
