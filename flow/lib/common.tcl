@@ -110,6 +110,9 @@ proc read_design_libraries {corners} {
     }
   }
   set_dont_use $layout_dont_use_cells
+  if {[info exists ::layout_allowed_cells]} {
+    unset_dont_use $::layout_allowed_cells
+  }
 }
 
 proc read_constraints {mode} {

@@ -52,3 +52,9 @@ set clock_slew_target 60
 # the top's at SS. The top keeps 40 ps of skew, which with the tile's 30 ps
 # stays inside the 100 ps of the hierarchy.
 set clock_skew_target 40
+
+# Leaf clusters of about 36 registers, as the shallow trees of the layouts
+# that needed the fewest hold buffers had. Left free, the tree builder
+# sometimes halved them and joined the leaves in twos to fours, which took
+# about 1,000 clock buffers and 3,000 more hold buffers.
+lappend cts_options -sink_clustering_size 36

@@ -6,6 +6,17 @@ load_stage 5_3_grt $timing_corners func
 hook detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Free the links of their layer ranges. Global routing has laid their
+# guides on the planned layers, and the detailed router follows the guides.
+set signal_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+    lappend signal_nets [$net getName]
+  }
+}
+set link_layer_plan [list {} [get_nets $signal_nets]]
+hook link_layers
+
 # Route on the tracks, then check the rules and the antenna ratios
 detailed_route -output_drc $report_dir/5_4_route_drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $report_dir/5_4_route_antennas.rpt]

@@ -3,9 +3,14 @@
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
 load_stage 5_4_route $timing_corners func
-read_spef $build_dir/5_4_route.spef
-read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Extract afresh, since the routed repair changed nets after the stage's
+# SPEF was written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_5_eco_start.spef
+read_spef $build_dir/5_5_eco_start.spef
+read_constraints func
 
 # List the pins over their slew limit on extracted wires
 proc slew_violators {} {
@@ -31,20 +36,36 @@ proc pin_location {pin} {
   lassign [$iterm getAvgXY] ok x y
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
-global_route -start_incremental
-set count 0
+# A driver over its limit has all of its loads repeated, each other pin
+# over its limit alone.
+set repeated [dict create]
 dict for {name figures} $violators {
   set pin [get_pins $name]
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {[get_property $pin direction] eq "output"} {
+    dict set repeated $net [get_full_name [get_pins -of_objects [get_nets $net] -filter "direction == input"]]
+  } elseif {![dict exists $repeated $net] || [get_property [get_pins [lindex [dict get $repeated $net] 0]] direction] ne "output"} {
+    dict lappend repeated $net $name
+  }
+  puts [format "eco: %s at %.1f ps (limit %.1f)" $name [lindex $figures 1] [lindex $figures 0]]
+}
+global_route -start_incremental
+set count 0
+dict for {net loads} $repeated {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
   lassign [pin_location $driver] driver_x driver_y
-  lassign [pin_location $pin] load_x load_y
-  set x [expr {($driver_x + $load_x) / 2}]
-  set y [expr {($driver_y + $load_y) / 2}]
-  insert_buffer -buffer_cell $link_repeater_cell -net [get_full_name $net] -load_pins [list $name] \
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [pin_location $load] load_x load_y
+    set sum_x [expr {$sum_x + $load_x}]
+    set sum_y [expr {$sum_y + $load_y}]
+  }
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+  insert_buffer -buffer_cell $link_repeater_cell -net $net -load_pins $loads \
     -location [list $x $y] -buffer_name slew_repeater -net_name slew_repeater_net
-  puts [format "eco: %s at %.1f ps, repeater at (%.1f, %.1f) between (%.1f, %.1f) and (%.1f, %.1f)" \
-    $name [lindex $figures 1] $x $y $driver_x $driver_y $load_x $load_y]
+  puts [format "eco: %s, repeater for %d loads at (%.1f, %.1f) from (%.1f, %.1f)" $net [llength $loads] $x $y $driver_x $driver_y]
   incr count
 }
 

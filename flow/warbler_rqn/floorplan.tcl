@@ -99,6 +99,7 @@ for {set row 0} {$row < 4} {incr row} {
 
 # Give the links their layers. Tile t sends on xo_<r> to mi_<r> of tile
 # (t + r) mod 8, and the credit comes back on the same pair.
+set link_layer_plan {}
 set counts [dict create $tile_link_layers 0 $column_link_layers 0 $group_link_layers 0]
 for {set source 0} {$source < 8} {incr source} {
   for {set offset 1} {$offset < 8} {incr offset} {
@@ -107,16 +108,17 @@ for {set source 0} {$source < 8} {incr source} {
     set crosses_middle [expr {($source % 4 < 2) != ($target % 4 < 2)}]
     set layers [expr {$same_column && $crosses_middle ? $column_link_layers : $tile_link_layers}]
     set nets [get_nets -of_objects [get_pins "u_tile_$source/xo_${offset}_* u_tile_$target/mi_${offset}_*"]]
-    set_net_routing -layers $layers $nets
+    lappend link_layer_plan $layers $nets
     dict incr counts $layers [llength [lsort -unique [lmap net $nets { get_full_name $net }]]]
   }
 }
 set nets [get_nets -of_objects [get_pins [lmap pattern $group_link_pins { string cat u_tile_*/ $pattern }]]]
-set_net_routing -layers $group_link_layers $nets
+lappend link_layer_plan $group_link_layers $nets
 dict incr counts $group_link_layers [llength [lsort -unique [lmap net $nets { get_full_name $net }]]]
 dict for {layers count} $counts {
   puts "floorplan: $count link nets on $layers"
 }
+hook link_layers
 
 # Check that every tile pin lies on a track of the top
 set tracks [dict create]

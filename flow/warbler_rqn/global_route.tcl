@@ -7,18 +7,8 @@ load_stage 4_1_cts $timing_corners func
 hook global_route
 release_scan_enable
 
-# Free the links of their layer ranges and release them to repair. The
-# ranges priced the links for placement and the tree, but held to them the
-# detailed router gave up at 822,263 violations, shorts on M6 and M7 across
-# the spine, while free it routes the top clean. Held, the links kept 642
-# tile input pins over their slew limit after routing.
-set signal_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
-    lappend signal_nets [$net getName]
-  }
-}
-set_net_routing -reset [get_nets $signal_nets]
+# Release the links to repair. The layer plan of placement stays on them
+# and on the nets behind their repeaters.
 release_links
 
 # Route on the top's layers, keeping the congestion for the run record.
@@ -32,6 +22,7 @@ puts "flow: timing on global routes before repair"
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
 
 # Setup, then hold at both corners, and route the moved cells again.
 # Slew, load and fanout were repaired at placement and are repaired again

@@ -24,8 +24,9 @@ proc repair_hold_on_links {args} {
   }
 }
 
-# Release every held net for good. Once the links are routed, repair only
-# times and sizes them, and the slew at the far tile pins needs it.
+# Release every held net and repeater for good. Once the links are
+# routed, repair only times and sizes them, and the slew at the far tile
+# pins needs it.
 proc release_links {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -34,5 +35,12 @@ proc release_links {} {
       incr count
     }
   }
-  puts "links: $count held nets released"
+  set repeaters 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [regexp {^link_(repeater|root)} [$inst getName]]} {
+      $inst setDoNotTouch 0
+      incr repeaters
+    }
+  }
+  puts "links: $count held nets and $repeaters repeaters released"
 }

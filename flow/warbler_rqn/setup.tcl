@@ -9,6 +9,10 @@ set threshold_flavours {RVT LVT}
 # DFFHQx4 has no scan twin, and the small xp cells crowd the pins
 set dont_use_cells {DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC*}
 
+# The kit's hold buffers are xp cells too. Layout takes them for hold, where
+# one gives 34 to 40 ps at FF against about 15 ps for the smallest buffer.
+set layout_allowed_cells {HB3xp67_ASAP7* HB4xp67_ASAP7*}
+
 # The tile is hardened, and the SRAM has one typical view for every corner
 set tile_cell rqn_tile
 set sram_cell fakeregfile_64x64
@@ -101,26 +105,20 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Long wires
-# Each link keeps its layers from the floorplan to global routing, and
-# estimates price it by them. The router takes it free of them. Links between tiles take M5 to M7, and those within one column
-# that cross the middle of the die take M7 over the tiles. The spine's M5
-# and M7 tracks can't carry every link across its middle, so the links into
-# the vault groups and the configuration keep M3 as well.
+# The floorplan gives the links these ranges for global placement alone.
+# Placement replaces them with the layer plan below.
 set tile_link_layers M5-M7
 set column_link_layers M7
 set group_link_layers M3-M7
 set group_link_pins {mo_* rc_* cfg_* rst_sync_n}
 
 # Link repeaters
-# The router takes the links free of their layer ranges, mostly on M3, so
-# they are repeated every 100 um: at 180 um, 642 tile input pins ended
-# over the 320 ps slew limit (664 ps at worst) on the routed top, and at
-# 100 um 12 did. Those 12, and 13 on the third layout, were links within one
-# column two tiles apart, which detour around the middle of the die, so
-# links whose ends lie in one column are repeated every 70 um. The tile's
-# output buffer can't drive such a length
-# either, so a tile output gets a repeater at its pin unless its loads are
-# within a few microns. Nets that fan out to several tiles start at a
+# Links left to the router run mostly on M3 and are repeated every 100 um,
+# since at 180 um 642 tile input pins ended over the 320 ps slew limit.
+# Links whose ends lie in one column run along the tiles' pin edges and
+# detour on any layer, so they are repeated every 70 um with the small
+# cell. A tile output gets a repeater at its pin unless its loads are
+# within a few microns, and nets that fan out to several tiles start at a
 # strong buffer.
 set repeated_link_pins {xo_* mi_* mo_* rc_* cfg_* rst_sync_n}
 set link_repeater_cell BUFx4f_ASAP7_75t_L
@@ -129,6 +127,19 @@ set link_repeater_spacing 100.0
 set column_repeater_spacing 70.0
 set column_link_width 20.0
 set link_lead_reach 20.0
+
+# Layer plan of the links. Links that reach at least upper_link_reach go
+# on M4 to M7, longest first, while their wires across each cut of the
+# spine stay within upper_track_share of the free M5 and M7 tracks there.
+# Global routing keeps them to the range, and the detailed router follows
+# its guides. Their repeaters are spaced for BUFx12f on M5 to M7.
+set upper_link_layers M4-M7
+set upper_vertical_layers {M5 M7}
+set upper_track_share 0.6
+set upper_link_reach 60.0
+set upper_repeater_spacing 150.0
+set upper_repeater_cell BUFx12f_ASAP7_75t_L
+set link_cut_step 20.0
 
 # Placement
 set place_density 0.35
@@ -139,6 +150,10 @@ set place_density 0.35
 # margin one link port missed by 0.2 ps at sign-off.
 set setup_margin 5
 set hold_margin 8
+
+# Sign-off times the wires without crosstalk and holds slew to the
+# libraries' limits, so repair buffers no wire against switching neighbours
+set crosstalk_repair 0
 
 # GDS merge. The kit's SRAM view has no layout.
 set gds_allow_empty [list $sram_cell]
