@@ -16,6 +16,7 @@ STEPS = [
     ("scan, reset and target check cases", "make check-scan-cases check-xprop-cases targets-cases"),
     ("floorplan check cases", "python3 tests/cases/floorplan/run_cases.py"),
     ("cell count cases", "make cell-classes-cases"),
+    ("link layer and repeater spacing cases", "make link-layers-cases repeater-spacing-cases"),
     ("tile through global placement", "make ci-tile"),
     ("tile netlist equal to the RTL", "make equiv-tile"),
     ("tile floorplan and scan targets",
