@@ -1430,6 +1430,251 @@ sign-off. Its 17,777 pins are the SE pins of its own flops and clock gates,
 the 151 of the ``hclk`` chain among them, and the eight tile pins. Both runs
 are recorded in ``runs/scan_enable_shift.rst``.
 
+Links
+=====
+
+Every link between tiles, between a tile and the vault groups, and from the
+configuration and reset registers to the tiles is a top-level wire of up to
+566 um. The groups and their routed length on each layer in release 1.0
+(``make link-layers`` on the release run of commit ``ac4a338``) are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 9 12 9 9 9 14
+
+   * - Group
+     - Links
+     - Wires
+     - Reach, mean and max (um)
+     - M3 share
+     - M5 share
+     - M7 share
+     - Repeaters a wire
+   * - First stage, across the spine
+     - 32
+     - 3,136
+     - 331, 566
+     - 20%
+     - 15%
+     - 15%
+     - 3.81
+   * - First stage, within a column
+     - 24
+     - 2,352
+     - 220, 401
+     - 26%
+     - 27%
+     - 22%
+     - 3.33
+   * - Middle to merge, near half
+     - 32
+     - 3,040
+     - 134, 274
+     - 10%
+     - 20%
+     - 16%
+     - 1.90
+   * - Middle to merge, far half
+     - 32
+     - 3,040
+     - 251, 449
+     - 27%
+     - 24%
+     - 17%
+     - 3.11
+   * - Reorder credits
+     - 64
+     - 128
+     - 66 to 155, 449
+     - 16 to 25%
+     - 16 to 30%
+     - 13 to 17%
+     - 0.52 to 1.39
+   * - Configuration and reset
+     - 48
+     - 48
+     - 256, 565
+     - 28%
+     - 25%
+     - 17%
+     - 31.67
+
+A configuration or reset wire counts once but reaches all eight tiles, with
+a chain of repeaters to each. The wires that reach a tile pin made 3.29 m
+of the die's 3.86 m, and 22% of their length ran on M3.
+
+Tracks
+------
+
+The table gives the free tracks at the spine's mid-height (y = 267.3 um,
+x = 69.8 to 234.8 um) and over each tile column, less the tracks under the
+power straps, and the link wires that crossed there in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 12 12 14
+
+   * - Cut
+     - Layer
+     - Free tracks
+     - Link wires
+     - Use
+   * - Spine
+     - M3
+     - 4,435
+     - 2,550
+     - 58%
+   * - Spine
+     - M5
+     - 3,221
+     - 2,140
+     - 67%
+   * - Spine
+     - M7
+     - 2,263
+     - 1,653
+     - 73%
+   * - Each tile column
+     - M7
+     - 840 of 939
+     - 45 to 49
+     - 5 to 6%
+
+The tile's abstract blocks M1 to M6 over the whole tile, so only M7 is free
+above it, and the top's M7 straps take 99 of each column's 939 tracks. A
+wire on M7 over a tile can only be reached from the tile's spine edge
+through the 12 um channels, which carry 246 M4 and about 157 free M6 tracks
+each. About 784 wires of the links within one column cross each column's
+mid-height, and each would need a channel track at both ends, so the column
+links stay in the spine. The plan's M7 over the tiles is not used.
+
+Layer plan
+----------
+
+Placement plans the layers of the links before it repeats them. It takes
+the links in order of their vertical span, longest first, and gives a link
+M4 to M7 while its wire keeps the planned wires across every cut of the
+spine, taken every 20 um, within 60% of the free M5 and M7 tracks
+(3,294 of 5,491). The other 40% is left for the other links, the spine's own
+nets and the detours around the SRAMs. Links under 60 um are left to the
+router. Global routing keeps the ranges, and the detailed route drops them
+before it starts, so that the detailed router follows the global router's
+guides without being held to them. Held to their ranges, the same links
+ended the first detailed route with 1,726,220 violations, shorts on M5 to
+M7, although global routing had found room for them. Freed, the router
+cleared the same routes to no violation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Link nets, by the tile pin that drives them
+     - M4 to M7
+     - Router's choice
+   * - First stage (``xo_*``)
+     - 3,469
+     - 1,963
+   * - First-stage credits (``mi_*``)
+     - 38
+     - 18
+   * - Middle to merge (``mo_*``)
+     - 2,307
+     - 3,965
+   * - Reorder credits (``rc_*``)
+     - 31
+     - 97
+   * - Configuration and reset (``cfg_*``, ``rst_*``)
+     - 50
+     - 0
+   * - All
+     - 5,895
+     - 6,043
+
+The counts are those of the trial on release 1.0's global placement
+(``runs/recovery.rst``). The pass-through bus and the link ports run a few
+microns from their pins and have no repeaters.
+
+Repeater spacing
+----------------
+
+Each layer's spacing comes from its own wire. ``make repeater-spacing``
+fits the resistance and capacitance per micron of the links that run mostly
+on one layer to sign-off's SPEF of release 1.0 at SS, then times a chain of
+repeaters on a distributed line into the heaviest tile link input
+(``mi_1_flit[74]``, 10.77 fF) in the timer at SS. The spacing is the routed
+length at which the slew at the tile pin reaches 208 ps, 65% of the 320 ps
+limit. The margin covers the detours and neighbours that the routed top adds:
+there the worst pin saw about 1.8 times the straight-wire slew, at 100 um
+and at 180 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 16 16 16
+
+   * - Layer
+     - r (ohm/um)
+     - c (fF/um)
+     - BUFx4f spacing (um)
+     - BUFx12f spacing (um)
+     - BUFx12f delay (ps/mm)
+   * - M3
+     - 29.9
+     - 0.141
+     - 113
+     - 129
+     - 618
+   * - M4
+     - 20.4
+     - 0.150
+     - 143
+     - 167
+     - 511
+   * - M5
+     - 20.1
+     - 0.191
+     - 129
+     - 153
+     - 573
+   * - M6
+     - 14.6
+     - 0.150
+     - 167
+     - 202
+     - 444
+   * - M7
+     - 13.0
+     - 0.184
+     - 153
+     - 193
+     - 484
+
+The fitted values rest on 90 (M6) to 1,681 (M3) nets, and each net also
+carries a fixed part for its vias and pin stubs (117 to 314 ohm, 0.8 to
+2.5 fF), which the chain splits between its ends. Between two repeaters,
+with no tile pin at the end, the slew stays within the target for 20 to 50%
+more length.
+
+The links are repeated as follows:
+
+* Planned links take BUFx12f every 150 um of reach, the spacing of M5, the
+  shortest of M4 to M7. A 550 um first-stage link then takes about 315 ps
+  of wire at 573 ps/mm, within the 440 ps that the budget between tiles
+  leaves.
+* Links left to the router run mostly on M3, with detours. There a placed
+  spacing of 113 um divided by a detour of 1.3 gives 87 um, and 100 um left
+  12 tile pins just over the limit in an earlier layout. They keep BUFx4f
+  every 100 um.
+* Links within one column run along the tiles' pin edges and detour on any
+  layer. In a trial that planned them at 150 um, 187 tile pins ended over
+  the limit on the global routes, the worst at the ends of links within one
+  column, so they take BUFx4f every 70 um.
+* A tile output gets its first repeater at its pin, because the tile's own
+  output buffer is small.
+
+The repeaters keep their cells until global routing. Placement repair,
+timing the planned links on their upper layers, had cut them to BUFx2 and
+left 341 ps of setup to repair on the global routes.
+
 Size
 ====
 

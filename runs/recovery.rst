@@ -1,0 +1,204 @@
+Area and power recovery at the top
+==================================
+
+Release 1.0 placed 119,241 cells of its own at the top, 72,709 of them
+buffers that layout added. This record holds every change tried to take
+them back, in the order tried, with the figures that called for it and
+those that it gave. Each trial ran the top's stage scripts from the
+global placement of the release run of commit ``ac4a338`` (release 1.0),
+with the tile's release views, so that only the change differs. The trials
+ran at 4 to 8 threads, and the tools' results can depend on the count.
+
+The figures of a row were taken as follows. Cells by class come from
+``scripts/cell_classes.py`` on the stage's DEF. Setup at SS, hold at SS
+and FF and the power come from ``scripts/stage_metrics.tcl`` on the
+stage's database, on global-route estimates or on the stage's own
+extraction. The power is the top's own (the total less the tiles and
+SRAMs) at TT with the timer's default activity, so it compares trials with
+each other and is not sign-off's workload figure. Overflow is the count of
+gcell edges short of free tracks after the repair at global route, with
+the tracks over 115% of what detailed routing can fill. A row marked "kept"
+is in the flow of commit ``8c27401``. The tool messages that the rows
+quote are in ``tools/logs/warbler_rqn_recovery.txt``.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 21 24 16 11 11 12
+
+   * - Row
+     - Change
+     - Called for by
+     - Own cells (stage)
+     - Setup WNS / TNS SS, hold SS / FF (ps)
+     - Power, own (mW)
+     - Overflow; router violations
+   * - R0
+     - Release 1.0
+     - 
+     - 99,038 (global route); 119,241 (final)
+     - +13.1 / 0, +30.7 / +9.1 (global route); +3.3 / 0, +27.1 / +8.2 (final)
+     - 63.7 (global route); 64.7 (final)
+     - 0 edges, 42,273 tracks over 115%; 0
+   * - T1
+     - No cures against switching neighbours in repair (kept)
+     - The routed repair of R0 began at 22,895 pins "at or over limits" and added 27,821 buffers in its first round; sign-off times without crosstalk
+     - 100,919 (global route); 101,040 (final)
+     - +3.8 / 0, +33.5 / +8.6; +7.7 / 0, +33.2 / +9.2 (final)
+     - 57.2; 56.9 (final)
+     - 0, 22,461; 0
+   * - T2
+     - Layer plan: 5,895 links on M4-M7 within 60% of the free M5 and M7 tracks at each cut, BUFx4f every 160 um on them; ranges held to detailed route
+     - The release's links ran 22% on M3 and used 58% of M3's tracks at mid-height against 67 and 73% of M5 and M7; 36,661 repeaters at one spacing
+     - 92,349 (global route)
+     - +1.7 / 0, +36.2 / +9.5
+     - 58.7
+     - 1 edge, 28,223; 1,726,220 after the first detailed route, 640,699 when the router gave up
+   * - T2b
+     - T2 with the ranges dropped before detailed route (kept)
+     - T2's shorts on M5 to M7, although global routing had found room
+     - as T2
+     - routed: -7.5 / -7.5, hold +9.7
+     - 
+     - 44,011 after the first detailed route, then 0; 1,064 pins at their limits after routing (stopped after two repair rounds of 1,333 and 919 buffers)
+   * - T3
+     - Tile clocks 20 ps earlier at SS (not kept)
+     - Hold at FF into the tiles: the tile registers came about 30 ps after the top's reference at FF, and 4,528 hold buffers sat on link and pass-through inputs into the tiles
+     - 92,198 (global route)
+     - +6.0 / 0, +33.2 / +8.5
+     - 57.1
+     - 1 edge, 42,004
+   * - T4
+     - All of the kit's hold cells (HB1 to HB4) free for layout (not kept)
+     - 11,365 hold buffers in T2, built of BUFx2 at about 15 ps each at FF
+     - 92,919 (global route)
+     - +2.2 / 0, +33.4 / +11.2
+     - 54.5
+     - 0, 28,544
+   * - T5
+     - HB3 and HB4 alone free (kept)
+     - T4's repair chose 12,845 HB1 cells, no fewer than BUFx2
+     - 88,533 (global route)
+     - +1.4 / 0, +35.1 / +9.3
+     - 54.3
+     - 2 edges, 44,134; 715 after seven detailed route passes (stopped)
+   * - T6
+     - BUFx12f every 150 um on the planned links (kept)
+     - T2b's 1,064 pins at their limits; the derived spacing of BUFx12f is 153 um on M5 and 193 um on M7 at 208 ps
+     - 90,398 (global route)
+     - +1.3 / 0, +33.4 / +8.6
+     - 55.0
+     - 1 edge, 25,632; routed repair stuck at 1,024 pins (stopped)
+   * - T7
+     - Every constant input its own tie cell at placement (kept)
+     - T6's repair rounds each re-added about 1,100 tie cells and left the 1,024 SRAM write-mask pins at their limits
+     - 87,325 (global route)
+     - +6.0 / 0, +27.3 / +8.1
+     - 55.1
+     - 0, 15,339; 1,120 pins at their limits after routing, and the round that mended them lost 79 ps of setup (stopped)
+   * - T8
+     - Links within one column every 70 um, BUFx12f
+     - T7's global route had 326 pins over the slew limit, the worst at the far ends of links within one column
+     - 89,873 (global route)
+     - +16.8 / 0, +32.2 / +8.1
+     - 54.1
+     - 0, 91,882; 44 pins over the limit on global routes, but -407 ps before the repair at global route
+   * - T9
+     - Links within one column every 70 um, BUFx4f (kept)
+     - T8's 7,472 setup buffers
+     - 90,555 (global route)
+     - +7.5 / 0, +36.0 / +9.2
+     - 56.0
+     - 0, 66,090; -341 ps before the repair at global route
+   * - T10
+     - Repeaters keep their cells until global route (kept)
+     - T9's worst path before the repair: four link repeaters cut to BUFx2 by placement repair, 36.6 fF and 301 ps of slew on the last
+     - 93,152 (global route); 93,165 (final)
+     - +7.3 / 0, +34.9 / +8.8; +8.9 / 0, +28.0 / +8.8 (final)
+     - 58.2; 59.5 (final)
+     - 0, 6,678; 0, and 12 pins at their limits after routing, mended by 12 buffers
+   * - T11
+     - Leaf clusters of 36 registers in the clock tree (kept)
+     - T10's tree was the deep kind (1,018 buffers) that came with 8,609 hold buffers; shallow trees (384 to 488 buffers) came with 5,191 to 5,943
+     - 91,574 (global route)
+     - +5.8 / 0, +30.6 / +9.1
+     - 58.2
+     - 0, 7,437
+
+T10's final row is the only trial routed to the end with every kept change
+but the clock tree's. The release run of commit ``8c27401`` builds T11 from
+RTL, and its figures are in ``runs/release_1.1.rst``.
+
+Cells by class at global route
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11
+
+   * - Class
+     - R0
+     - T1
+     - T5
+     - T10
+     - T11
+   * - Link repeaters
+     - 36,661
+     - 36,661
+     - 25,837
+     - 30,359
+     - 30,484
+   * - Hold buffers
+     - 8,501
+     - 11,774
+     - 7,618
+     - 8,558
+     - 7,033
+   * - Setup buffers
+     - 0
+     - 1,157
+     - 5,001
+     - 3,134
+     - 2,853
+   * - Slew, load and length buffers
+     - 3,515
+     - 1,520
+     - 1,519
+     - 1,535
+     - 1,614
+   * - Port buffers
+     - 3,555
+     - 3,555
+     - 3,555
+     - 3,555
+     - 3,555
+   * - Clock tree buffers
+     - 525
+     - 1,087
+     - 985
+     - 1,051
+     - 499
+   * - Own cells
+     - 99,038
+     - 100,919
+     - 88,533
+     - 93,152
+     - 91,574
+
+Release 1.0 added its 17,194 buffers on routed wires after global route,
+and T1 removed nearly all of them: its routed repair added 121.
+
+Notes
+-----
+
+* The count moves by about 3,000 hold buffers with the kind of clock tree
+  that the tree builder makes, and the kind followed from small changes
+  of placement (rows T5 to T10). T11 fixes the leaf clusters, and the
+  release run shows whether its tree stays shallow.
+* T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
+  into the tiles, 991 more on the tiles' outputs to ports and registers.
+* The power column is vectorless and relative. Sign-off's workload power of
+  the release is in ``runs/release_1.1.rst``.
+* Trials stopped early are marked. None of them was judged by sign-off.
