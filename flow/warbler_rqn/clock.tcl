@@ -53,8 +53,9 @@ set clock_slew_target 60
 # stays inside the 100 ps of the hierarchy.
 set clock_skew_target 40
 
-# Leaf clusters of about 36 registers, as the shallow trees of the layouts
-# that needed the fewest hold buffers had. Left free, the tree builder
-# sometimes halved them and joined the leaves in twos to fours, which took
-# about 1,000 clock buffers and 3,000 more hold buffers.
-lappend cts_options -sink_clustering_size 36
+# Leaf clusters of up to 40 registers within 60 um. Left free, the tree
+# builder sometimes made the deep kind of tree, with about 920 leaves where
+# the shallow kind has about 420, and on the same placement that took 667
+# more clock buffers and 3,729 more hold buffers. A size alone did not stop
+# it.
+lappend cts_options -sink_clustering_size 40 -sink_clustering_max_diameter 60
