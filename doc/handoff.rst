@@ -360,10 +360,12 @@ them with the same figures.
   ECO's useful skew takes it to 54.8 ps (tile sign-off). The 100 ps limit
   across the hierarchy holds.
 * Links within a column run in the spine with repeaters, not over the tiles
-  on M7 as the plan intended.
-* The top places 119,241 cells of its own against a plan of about 40,000,
-  most of them link repeaters and buffers on routed wires; about 27,500 of
-  its buffers are needed by no constraint (an estimate on paper).
+  on M7 as the plan intended, because a wire over a tile can only be reached
+  through the channels (specification, Links).
+* Release 1.0's top places 119,241 cells of its own against a plan of about
+  40,000, most of them link repeaters and buffers on routed wires. The flow
+  of release 1.1, not yet released, reached 91,190 in a trial
+  (``runs/recovery.rst``).
 * The SE pins of the ``hclk`` chain are held in shift mode, and no capture
   mode is constrained.
 * Flat timing (``make targets``) judges the paths from and to the top's

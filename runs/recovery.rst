@@ -18,7 +18,7 @@ SRAMs) at TT with the timer's default activity, so it compares trials with
 each other and is not sign-off's workload figure. Overflow is the count of
 gcell edges short of free tracks after the repair at global route, with
 the tracks over 115% of what detailed routing can fill. A row marked "kept"
-is in the flow of commit ``8c27401``. The tool messages that the rows
+is in the flow of commit ``18c95a9``. The tool messages that the rows
 quote are in ``tools/logs/warbler_rqn_recovery.txt``.
 
 Trials
@@ -127,16 +127,40 @@ Trials
      - 58.2
      - 0, 7,437
 
-T10's final row is the only trial routed to the end with every kept change
-but the clock tree's. The release run of commit ``8c27401`` builds T11 from
-RTL, and its figures are in ``runs/release_1.1.rst``.
+   * - T12
+     - The flow of commit ``8c27401`` (T1 to T11) from RTL, in a whole ``make signoff``
+     - Its global placement differs from release 1.0's, since the hold cells are free from global placement on
+     - 95,110 (global route)
+     - +8.3 / 0, +31.1 / +8.0
+     - 57.4
+     - 1 edge, 7,285; the deep kind of tree again (1,059 buffers, 919 leaves) and 10,486 hold buffers
+   * - T13
+     - Leaf clusters of up to 40 registers within 60 um, on T12's placement (kept, commit ``18c95a9``)
+     - T12's deep tree under T11's setting
+     - 91,179 (global route); 91,190 (final)
+     - -0.8 / -0.8, +23.6 / +8.3; +5.5 / 0, +22.3 / +8.4 (final)
+     - 56.7; 57.8 (final)
+     - 0, 8,186; 0, and 14 pins at their limits after routing, mended in one round
+   * - T14
+     - Clock buffers at most 120 um apart, on T12's placement (not kept)
+     - As T13
+     - 92,281 (global route)
+     - +7.6 / 0, +31.8 / +8.1
+     - 57.3
+     - 
+
+A clock slew aim of 70 ps in place of 60 ps, on T12's placement, gave the
+deep tree again (1,036 buffers). T13 built the same tree at 2 and at 8
+threads. T10 and T13 are the trials routed to the end with the kept
+changes of their time. The release run of 1.1 builds the flow of T13 from
+RTL.
 
 Cells by class at global route
 ------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 11 11 11 11 11
+   :widths: 30 10 10 10 10 10 10 10
 
    * - Class
      - R0
@@ -144,31 +168,43 @@ Cells by class at global route
      - T5
      - T10
      - T11
+     - T12
+     - T13
    * - Link repeaters
      - 36,661
      - 36,661
      - 25,837
      - 30,359
      - 30,484
+     - 30,437
+     - 30,472
    * - Hold buffers
      - 8,501
      - 11,774
      - 7,618
      - 8,558
      - 7,033
+     - 10,486
+     - 6,757
    * - Setup buffers
      - 0
      - 1,157
      - 5,001
      - 3,134
      - 2,853
+     - 3,307
+     - 3,182
    * - Slew, load and length buffers
      - 3,515
      - 1,520
      - 1,519
      - 1,535
      - 1,614
+     - 1,201
+     - 1,242
    * - Port buffers
+     - 3,555
+     - 3,555
      - 3,555
      - 3,555
      - 3,555
@@ -180,12 +216,16 @@ Cells by class at global route
      - 985
      - 1,051
      - 499
+     - 1,091
+     - 424
    * - Own cells
      - 99,038
      - 100,919
      - 88,533
      - 93,152
      - 91,574
+     - 95,110
+     - 91,179
 
 Release 1.0 added its 17,194 buffers on routed wires after global route,
 and T1 removed nearly all of them: its routed repair added 121.
@@ -195,8 +235,8 @@ Notes
 
 * The count moves by about 3,000 hold buffers with the kind of clock tree
   that the tree builder makes, and the kind followed from small changes
-  of placement (rows T5 to T10). T11 fixes the leaf clusters, and the
-  release run shows whether its tree stays shallow.
+  of placement (rows T5 to T10). T11's cap on the leaf clusters did not
+  hold on T12's placement, and T13's cap with a diameter did.
 * T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
   into the tiles, 991 more on the tiles' outputs to ports and registers.
 * The power column is vectorless and relative. Sign-off's workload power of
