@@ -130,10 +130,10 @@ Trials
    * - T12
      - The flow of commit ``8c27401`` (T1 to T11) from RTL, in a whole ``make signoff``
      - Its global placement differs from release 1.0's, since the hold cells are free from global placement on
-     - 95,110 (global route)
-     - +8.3 / 0, +31.1 / +8.0
-     - 57.4
-     - 1 edge, 7,285; the deep kind of tree again (1,059 buffers, 919 leaves) and 10,486 hold buffers
+     - 95,110 (global route); 95,129 (final)
+     - +8.3 / 0, +31.1 / +8.0; +6.7 / 0, +18.3 / +8.1 (final)
+     - 57.4; 58.6 (final)
+     - 1 edge, 7,285; the deep kind of tree again (1,059 buffers, 919 leaves) and 10,486 hold buffers; 0, and 13 pins at their limits after routing, mended in one round
    * - T13
      - Leaf clusters of up to 40 registers within 60 um, on T12's placement (kept, commit ``18c95a9``)
      - T12's deep tree under T11's setting

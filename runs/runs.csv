@@ -42,5 +42,5 @@ release_ac4a338_warbler_rqn,warbler_rqn,6_1_final,11.5,0.0,7.6,0,0,19585,119241
 recovery_T1_warbler_rqn,warbler_rqn,6_1_final,7.7,0.0,9.2,0,not run,not read,101040
 recovery_T10_warbler_rqn,warbler_rqn,6_1_final,8.9,0.0,8.8,0,not run,not read,93165
 recovery_T11_warbler_rqn,warbler_rqn,5_3_grt,5.8,0.0,9.1,0,not run,not read,91574
-recovery_T12_warbler_rqn,warbler_rqn,6_1_final,6.9,0.0,8.1,0,not run,not read,95129
+recovery_T12_warbler_rqn,warbler_rqn,6_1_final,6.7,0.0,8.1,0,not run,not read,95129
 recovery_T13_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,8.4,0,not run,not read,91190
