@@ -239,6 +239,10 @@ Notes
   hold on T12's placement, and T13's cap with a diameter did.
 * T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
   into the tiles, 991 more on the tiles' outputs to ports and registers.
-* The power column is vectorless and relative. Sign-off's workload power of
-  the release is in ``runs/release_1.1.rst``.
-* Trials stopped early are marked. None of them was judged by sign-off.
+* The power column is vectorless and relative. No trial has sign-off's
+  workload power yet.
+* Trials stopped early are marked. Only T12 was judged by sign-off, in its
+  whole run, which had not ended when this record was written. Its timing
+  reports read setup +17.4 ps at SS and hold +23.2 ps at SS and +4.0 ps at
+  FF, where the flow's own extraction read +8.1 ps at FF (the port paths
+  into ``u_tile_0``).
