@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
 load_stage 5_3_grt $timing_corners func
+set_cut_resistance
 hook detail_route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -28,6 +29,10 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_4_route.spef
 read_spef $build_dir/5_4_route.spef
 read_constraints func
+
+# From here on, the routed margins
+set hold_margin $routed_hold_margin
+set setup_margin $routed_setup_margin
 release_scan_enable
 
 # Setup and hold on extracted wires, where the tool repairs them

@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
 load_stage 5_4_route $timing_corners func
+set_cut_resistance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Extract afresh, since the routed repair changed nets after the stage's
@@ -69,6 +70,34 @@ dict for {net loads} $repeated {
   incr count
 }
 
+# Ends under the hold floor at SS get one buffer before their pin, placed
+# at the pin. Only ends with setup room for it at SS are taken.
+set floor_ends [find_timing_paths -path_delay min -corner SS -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_floor_ss]
+puts "eco: [llength $floor_ends] ends under the hold floor of $hold_floor_ss ps at SS"
+set floor_count 0
+foreach path $floor_ends {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[get_property $pin direction] ne "input"} {
+    puts "eco: $name is a port, left as it is"
+    continue
+  }
+  set setup [lindex [find_timing_paths -path_delay max -corner SS -to $pin] 0]
+  if {$setup eq "" || [get_property $setup slack] < $setup_margin + 50} {
+    puts "eco: $name has too little setup slack for a hold buffer, left as it is"
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  lassign [pin_location $pin] x y
+  insert_buffer -buffer_cell $hold_floor_cell -net $net -load_pins [list $name] \
+    -location [list $x $y] -buffer_name hold_floor -net_name hold_floor_net
+  puts [format "eco: %s, hold %.1f ps at SS, setup %.1f ps: buffer at (%.1f, %.1f)" \
+    $name [get_property $path slack] [get_property $setup slack] $x $y]
+  incr floor_count
+}
+puts "eco: $floor_count hold buffers added for the floor at SS"
+
 # Legalize the new repeaters, and route again every net whose pins moved
 set locations [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
@@ -107,6 +136,12 @@ read_spef $build_dir/5_5_eco.spef
 read_constraints func
 set left [slew_violators]
 puts "eco: [dict size $left] pins over their slew limit after the ECO"
+set under [find_timing_paths -path_delay min -corner SS -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_floor_ss]
+puts "eco: [llength $under] ends under the hold floor at SS after the ECO"
+foreach path $under {
+  puts [format "eco: %s still at %.1f ps of hold at SS" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
 dict for {name figures} $left {
   puts [format "eco: %s still at %.1f ps (limit %.1f)" $name [lindex $figures 1] [lindex $figures 0]]
 }

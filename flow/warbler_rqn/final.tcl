@@ -3,6 +3,7 @@
 source $::env(FLOW_ROOT)/flow/lib/common.tcl
 
 load_stage 5_5_eco $timing_corners func
+set_cut_resistance
 hook final
 
 # Fill every gap in the rows, then tie the new cells to the supplies. The

@@ -151,6 +151,55 @@ set place_density 0.35
 set setup_margin 5
 set hold_margin 8
 
+# On routed wires the hold margin grows to 12 ps. The flow's extraction
+# and sign-off's differ: on the whole run of 8c27401 the flow read +8.1 ps
+# of hold at FF and sign-off +4.0 ps, on the port path from lnk_1_valid
+# into u_tile_0. Timed by the flow's timer, the clock reached u_tile_0's
+# pin at 207.0 ps at FF on the flow's extraction and at 215.8 ps on
+# sign-off's, with the same total resistance and capacitance on the
+# trunk's nets. The routed repair aims 12 ps at every corner.
+set routed_hold_margin 12
+
+# Setup likewise: release 1.0 met setup at SS by +11.5 ps at sign-off.
+# With a margin of 5 ps the flow's worst routed path stays near +5.5 ps,
+# and the two extractions differ by several ps on a path, so the routed
+# repair aims 12 ps.
+set routed_setup_margin 12
+
+# Release 1.0 met hold at SS by +28.0 ps, and this release gives none of it
+# away. The repair aims one margin at all corners, and FF sets it, so the
+# few ends under this floor at SS, link inputs of the tiles, get one
+# buffer each in the routed ECO. The floor is 1.0's figure with 3 ps for
+# the difference between the two extractions.
+set hold_floor_ss 31
+set hold_floor_cell BUFx2_ASAP7_75t_R
+
+# Extraction. The kit's technology LEF gives the cut layers no resistance,
+# so extraction would take every via as a short, while the kit's RC
+# settings give each cut a resistance (in kilohms): a via stack from M1 to
+# M7 is about 83 ohms. Each stage that extracts gives the cut layers the
+# kit's values first.
+proc set_cut_resistance {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kohms]} {
+      set layer [[ord::get_db_tech] findLayer $via]
+      if {$layer eq "NULL" || $layer eq ""} {
+        error "flow: the kit's RC settings name cut layer $via, which the technology lacks"
+      }
+      $layer setResistance [expr {$kohms * 1000.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "flow: no via resistance in $::platform_dir/setRC.tcl"
+  }
+  puts "flow: $count cut layers take the kit's via resistance"
+}
+
 # Sign-off times the wires without crosstalk and holds slew to the
 # libraries' limits, so repair buffers no wire against switching neighbours
 set crosstalk_repair 0
