@@ -18,7 +18,7 @@ SRAMs) at TT with the timer's default activity, so it compares trials with
 each other and is not sign-off's workload figure. Overflow is the count of
 gcell edges short of free tracks after the repair at global route, with
 the tracks over 115% of what detailed routing can fill. A row marked "kept"
-is in the flow of commit ``18c95a9``. The tool messages that the rows
+is in the flow of the commit it names, T1 to T13 in ``18c95a9``. The tool messages that the rows
 quote are in ``tools/logs/warbler_rqn_recovery.txt``.
 
 Trials
@@ -148,6 +148,45 @@ Trials
      - +7.6 / 0, +31.8 / +8.1
      - 57.3
      - 
+
+   * - T15
+     - The kit's via resistance in the flow's extraction, on T13's global route (kept, commit ``a35c2c3``)
+     - T12's sign-off read hold +4.0 ps at FF on the path from ``lnk_1_valid`` into ``u_tile_0``, where the flow read +8.1 ps; the technology LEF gives the cut layers no resistance, and the kit's RC settings give V1 to V3 17.2 ohms, V4 and V5 11.8, V6 and V7 8.2 and V8 6.3
+     - 91,190 (final)
+     - +5.5 / 0, +22.3 / +8.4 (final)
+     - 57.8 (final)
+     - 0, 0; the same cells and wires as T13: no repair moved
+   * - T16
+     - Routed hold margin 12 ps in place of 8 ps (kept, commit ``a35c2c3``)
+     - T15 did not close the gap: timed by the flow's timer, the clock reached ``u_tile_0``'s pin at 207.0 ps at FF on the flow's extraction of T12 and at 215.8 ps on sign-off's. On three nets of the trunk the two extractions' totals agree within 2% in resistance and 12% in capacitance, and sign-off's splits each net into about a third as many resistors
+     - 91,211 (final)
+     - +5.5 / 0, +22.3 / +12.1 (final)
+     - 57.8 (final)
+     - 0, 0
+   * - T17
+     - A hold floor of 31 ps at SS in the routed ECO: one BUFx2 before each end under it (kept, commit ``a35c2c3``)
+     - Release 1.0's hold at SS was +28.0 ps at sign-off; T16's was +22.3 ps at 20 ends under 28 ps, all link inputs of ``u_tile_6`` from ``lnk_12`` and ``lnk_13``, each with over 190 ps of setup slack
+     - 91,251 (final)
+     - +5.5 / 0, +31.1 / +12.1 (final)
+     - 57.8 (final)
+     - 0, 0; 40 ends under 31 ps buffered, none left
+   * - T18
+     - Routed setup margin 12 ps in place of 5 ps (kept, commit ``a35c2c3``)
+     - Release 1.0's setup at SS was +11.5 ps at sign-off; T17's flow read +5.5 ps, and T12's flow and sign-off differed by 10.7 ps of setup
+     - 91,251 (final)
+     - +12.4 / 0, +31.1 / +12.1 (final)
+     - 57.8 (final)
+     - 0, 0; the repair only resized cells
+
+T15 to T18 ran the stages from detailed routing on, on T13's global route,
+at 4 threads. As a cross-check of the flow's extraction, the final DEF of
+T13 and T18 was extracted by OpenROAD's extractor with the kit's rules and
+via resistances (``scripts/rcx_crosscheck.tcl``) and timed with
+``scripts/stage_metrics.tcl`` and ``METRICS_SPEF``: T13 read setup +8.2 ps
+at SS and hold +22.0 ps at SS and +8.0 ps at FF, and T18 +16.6, +31.1 and
++11.3 ps. These cross-check figures were made by a script of the same
+commands before it was committed; the committed script was checked only
+on inputs that make it fail (no DEF named, a DEF that does not exist).
 
 A clock slew aim of 70 ps in place of 60 ps, on T12's placement, gave the
 deep tree again (1,036 buffers). T13 built the same tree at 2 and at 8

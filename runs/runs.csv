@@ -44,3 +44,7 @@ recovery_T10_warbler_rqn,warbler_rqn,6_1_final,8.9,0.0,8.8,0,not run,not read,93
 recovery_T11_warbler_rqn,warbler_rqn,5_3_grt,5.8,0.0,9.1,0,not run,not read,91574
 recovery_T12_warbler_rqn,warbler_rqn,6_1_final,6.7,0.0,8.1,0,not run,not read,95129
 recovery_T13_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,8.4,0,not run,not read,91190
+recovery_T15_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,8.4,0,not run,not read,91190
+recovery_T16_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,12.1,0,not run,not read,91211
+recovery_T17_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,12.1,0,not run,not read,91251
+recovery_T18_warbler_rqn,warbler_rqn,6_1_final,12.4,0.0,12.1,0,not run,not read,91251

@@ -10,14 +10,20 @@ if {$corners ni {{SS FF} TT}} {
 }
 load_stage $stage $corners func
 
-# Take routed parasitics from the stage's SPEF, else estimate from the
-# global routes
+# Take routed parasitics from METRICS_SPEF if set (it must exist), else
+# from the stage's SPEF, else estimate from the global routes
 set spef $build_dir/$stage.spef
+if {[info exists ::env(METRICS_SPEF)] && $::env(METRICS_SPEF) ne ""} {
+  set spef $::env(METRICS_SPEF)
+  if {![file exists $spef]} {
+    error "metrics: METRICS_SPEF $spef does not exist"
+  }
+}
 if {[file exists $spef]} {
   read_spef $spef
   read_constraints func
   set_propagated_clock [all_clocks]
-  set source "extracted ($stage.spef)"
+  set source "extracted ([file tail $spef])"
 } else {
   estimate_parasitics -global_routing
   set source "global routes"
