@@ -26,6 +26,7 @@ ADDED = [
     ("link_repeaters", "Link repeaters", "top placement", r"link_(repeater|root)\d+", BUFFER),
     ("wire_buffers", "Buffers on routed wires", "routed repair", r"wire\d+", BUFFER),
     ("hold", "Hold buffers", "hold repair", r"hold\d+", BUFFER),
+    ("hold_floor", "Hold buffers of the SS floor", "routed ECO", r"hold_floor\d+", BUFFER),
     ("clock_buffers", "Clock tree buffers and inverters", "clock tree",
      r"clkbuf_\w+|sram_clock\d+|tile_clock\d+", BUFFER_OR_INVERTER),
     ("clock_gate_copies", "Clock gate copies", "clock tree", r"clone_\d+_\w+", CLOCK_GATE),

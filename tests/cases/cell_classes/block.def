@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN block ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 20000 ) ;
-COMPONENTS 22 ;
+COMPONENTS 23 ;
     - u_core.state_reg$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1000 1080 ) N ;
     - u_core.u_clock_gate.u_icg ICGx2_ASAP7_75t_R + PLACED ( 2000 1080 ) N ;
     - _000101_ INVx2_ASAP7_75t_L + PLACED ( 3000 1080 ) N ;
@@ -13,6 +13,7 @@ COMPONENTS 22 ;
     - link_repeater18 BUFx4f_ASAP7_75t_L + PLACED ( 5000 1080 ) N ;
     - link_root19 BUFx12f_ASAP7_75t_L + PLACED ( 6000 1080 ) N ;
     - wire20 BUFx8_ASAP7_75t_R + PLACED ( 7000 1080 ) N ;
+    - hold_floor30 BUFx2_ASAP7_75t_R + PLACED ( 8000 2160 ) N ;
     - hold21 BUFx2_ASAP7_75t_R + PLACED ( 1000 2160 ) N ;
     - clkbuf_0_clk BUFx12f_ASAP7_75t_L + PLACED ( 2000 2160 ) N ;
     - sram_clock22 BUFx16f_ASAP7_75t_L + PLACED ( 3000 2160 ) N ;

@@ -20,13 +20,14 @@ GOOD_CLASSES = {
     "Synthesized: other logic": [1],
     "Link repeaters": [2],
     "Hold buffers": [1],
+    "Hold buffers of the SS floor": [1],
     "Clock tree buffers and inverters": [2],
     "Tie cells added in layout": [1],
-    "Own cells": [18],
+    "Own cells": [19],
     "Taps and end caps": [2],
     "Fill and decaps": [1],
     "Hard macros (tiles, SRAMs)": [1],
-    "All instances in the DEF": [22],
+    "All instances in the DEF": [23],
 }
 
 # The second link repeater's joined net is too slow, the wire buffer goes
