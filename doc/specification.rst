@@ -1751,139 +1751,177 @@ Cells by class
 ==============
 
 The table counts every instance of each level's final DEF by the flow step
-that made it, from the release run of commit ``ac4a338`` (release 1.0). You
-get it with ``make cell-classes`` (``scripts/cell_classes.py``), which reads
-the final DEF and the synthesized netlist of each level from the build that
-``BUILD`` names and writes ``build/cell_classes/cell_classes.txt``. An
-instance counts as synthesized when its name is in the synthesized netlist,
-because scan swap and sizing keep names. Any other instance is classed by
-the name and master that its flow step gives it, and the count fails on an
-instance that fits no class.
+that made it: the tile from the release run of 1.1 (commit ``a35c2c3``),
+whose tile layout is the same as release 1.0's (commit ``ac4a338``), and
+the top from the release runs of 1.0 and 1.1. You get it with ``make
+cell-classes`` (``scripts/cell_classes.py``), which reads the final DEF and
+the synthesized netlist of each level from the build that ``BUILD`` names
+and writes ``build/cell_classes/cell_classes.txt``. An instance counts as
+synthesized when its name is in the synthesized netlist, because scan swap
+and sizing keep names. Any other instance is classed by the name and master
+that its flow step gives it, and the count fails on an instance that fits
+no class.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 11 55
+   :widths: 22 9 10 10 49
 
    * - Class
      - ``rqn_tile``
-     - ``warbler_rqn``
+     - ``warbler_rqn`` 1.0
+     - ``warbler_rqn`` 1.1
      - Reason
    * - Synthesized flops
      - 6,560
      - 16,457
-     - Registers of the RTL, swapped to scan flops. At the top, 12,288
-       (8 x 8 x 2 x 96) hold the two-entry merge input queues.
+     - 16,457
+     - Registers of the RTL, swapped to scan flops. At the top, 12,288 (8 x 8
+       x 2 x 96) hold the two-entry merge input queues.
    * - Synthesized clock gates
      - 60
+     - 144
      - 144
      - The RTL's clock gate wrappers.
    * - Other synthesized logic
      - 11,153
      - 25,217
+     - 25,238
      - The logic of the RTL. Layout took out 190 synthesized cells of the
-       tile and 1,044 of the top, buffers and cones that setup repair rebuilt.
+       tile and 1,023 of the top (1,044 in release 1.0), buffers and cones
+       that setup repair rebuilt.
    * - Logic rebuilt for setup
      - 92
      - 1,876
+     - 1,366
      - Gates of the cones that setup repair rebuilt.
    * - Link repeaters
      - 0
      - 36,661
+     - 30,472
      - Every link between tiles, between the tiles and the vault groups and
-       from the configuration and reset registers to the tiles (11,938
-       nets) is repeated every 100 um, or 70 um within one column, and a
-       tile output gets its first repeater at the pin. See below.
+       from the configuration and reset registers to the tiles (11,938 nets).
+       Release 1.1 plans each link group's layer and sets its repeater cell
+       and spacing from that layer's wire (see Links); release 1.0 repeated
+       every link every 100 um, or 70 um within one column.
    * - Buffers on routed wires
      - 0
      - 17,194
-     - Added by the repair on extracted wires, nearly all on links between
-       a repeater and its loads, where the router took a link round a
-       crowded region and its slew or delay grew. The repair also buffers
-       long wires into or over the tiles for sharper edges against
-       switching neighbours, which no limit asks for.
+     - 0
+     - Release 1.0's repair on extracted wires buffered links that the router
+       took round crowded regions, and long wires into or over the tiles
+       against switching neighbours, which no limit asks for. Release 1.1
+       keeps the links on their planned layers and makes no repair against
+       switching neighbours, and its routed repair adds none.
    * - Hold buffers
      - 1,393
      - 8,505
-     - Hold at FF, with 5 ps in hand in the tile and 8 ps at the top. At
-       the top most of them delay the paths from the link and pass-through
-       ports, whose minimum input delay is 0 ps, into the tiles. Others
-       serve the 50 ps hold of the SRAM inputs and short paths between
-       spine registers.
+     - 6,779
+     - Hold at FF, with 5 ps in hand in the tile. At the top the repair keeps
+       8 ps in hand on estimated wires and 12 ps on routed wires, for the
+       difference between the flow's extraction and sign-off's. Most of them
+       delay the paths from the link and pass-through ports, whose minimum
+       input delay is 0 ps, into the tiles; others serve the 50 ps hold of
+       the SRAM inputs and short paths between spine registers. Their number
+       follows the clock tree's kind (``runs/recovery.rst``).
+   * - Hold buffers of the SS floor
+     - 0
+     - 0
+     - 40
+     - The top's routed ECO puts one buffer before each end under 31 ps of
+       hold at SS, so that SS keeps release 1.0's +28.0 ps. In release 1.1
+       all 40 are link inputs of ``u_tile_6``.
    * - Clock tree buffers
      - 111
      - 525
+     - 424
      - The tree, and at the top a buffer at each SRAM and each tile clock
-       pin.
+       pin. Release 1.1 bounds the top's leaf clusters to 40 registers within
+       60 um.
    * - Clock gate copies
      - 461
      - 1,251
+     - 1,005
      - Copies of clock gates near their registers, so that gated branches
        arrive with the free ones.
    * - Clock gate enable buffers
      - 67
      - 278
+     - 277
      - Buffers that the tree builder puts on the enables of the copies.
    * - Useful-skew clock buffers
      - 23
+     - 0
      - 0
      - The tile's routed ECO delays the clock of registers that miss setup
        from a pin.
    * - Slew repeaters on routed links
      - 0
      - 4
+     - 0
      - The top's routed ECO puts a repeater halfway along each routed link
        that is still over the slew limit.
    * - Port buffers
      - 2,881
+     - 3,555
      - 3,555
      - A buffer at each input and output port, so that each port shows one
        known load and drive.
    * - Slew, load and length buffers
      - 9
      - 6,516
+     - 1,252
      - Design repair at placement, on the kit's average wire values, and on
        extracted wires.
    * - Setup buffers
      - 1,566
      - 0
-     - Setup repair, most of it at placement on estimated wires. The top of
-       this run met setup at placement with resizing and rebuilt logic
-       alone.
+     - 3,182
+     - Setup repair, most of it at placement on estimated wires. Release
+       1.0's top met setup at placement with resizing and rebuilt logic
+       alone; release 1.1's, with fewer and larger link repeaters, buffers
+       instead.
    * - Tie cells added in layout
      - 10
      - 1,058
-     - One tie cell at each constant input. At the top 1,024 of them hold
-       the write masks of the SRAMs high.
+     - 1,060
+     - One tie cell at each constant input. At the top 1,024 of them hold the
+       write masks of the SRAMs high.
    * - Own cells
      - 24,386
      - 119,241
+     - 91,251
      -
    * - Taps and end caps
      - 1,322
+     - 20,512
      - 20,512
      - A tap every 25 um in each row and an end cap at each row end. The
        tiles and SRAMs cut the spine's rows into many short rows.
    * - Fill and decaps
      - 93,647
      - 469,960
+     - 1,091,493
      - Every gap in the rows. The spine's rows are four fifths empty, so the
-       widest decaps are placed first.
+       widest decaps are placed first. Release 1.1's top holds 138,578
+       decaps and 952,915 fillers against release 1.0's 203,096 and
+       266,864; why its placement leaves so many more narrow gaps has not
+       been read.
    * - Hard macros
      - 0
+     - 24
      - 24
      - Eight tiles and sixteen SRAMs.
 
 The corrected placed size is about 24,400 cells for the tile, against the
-planned 25,000, and about 119,000 for the top's own cells, against the
-17,000 of logic that was planned (28,000 after the cycle model). The die
-then holds 8 x 24,386 + 119,241 = 314,329 cells besides taps, fill and
-macros, against the requirement's estimate of about 217,000. Synthesized
-logic makes about a third of the top's own cells, and 41,842 of its 42,886
-synthesized cells remain in the layout. The sign-off size check counts
-synthesized cells alone, so it is not affected. The earlier release run of
-commit ``8f7d5f6`` placed 135,126 cells of its own at the top; the new
-power grid and SRAM sites of the closure work changed the routes, and the
-top of release 1.0 needs no setup buffers and 2,784 fewer hold buffers.
+planned 25,000, and 91,251 for the top's own cells in release 1.1 (119,241
+in release 1.0), against the 17,000 of logic that was planned (28,000
+after the cycle model). The die then holds 8 x 24,386 + 91,251 = 286,339
+cells besides taps, fill and macros (314,329 in release 1.0), against the
+requirement's estimate of about 217,000. Synthesized logic makes less than
+half of the top's own cells, and 41,863 of its 42,886 synthesized cells
+remain in the layout. The sign-off size check counts synthesized cells
+alone, so it is not affected. The earlier release run of commit
+``8f7d5f6`` placed 135,126 cells of its own at the top.
 
 Link repeaters are needed because of the die size. A first-stage link runs
 up to 550 um and a middle-to-merge link up to 480 um, and the router takes
