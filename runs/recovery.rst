@@ -190,9 +190,10 @@ on inputs that make it fail (no DEF named, a DEF that does not exist).
 
 A clock slew aim of 70 ps in place of 60 ps, on T12's placement, gave the
 deep tree again (1,036 buffers). T13 built the same tree at 2 and at 8
-threads. T10 and T13 are the trials routed to the end with the kept
-changes of their time. The release run of 1.1 builds the flow of T13 from
-RTL.
+threads. T10, T13 and T18 are the trials routed to the end with the kept
+changes of their time. The release run of 1.1 (commit ``a35c2c3``) built
+the flow of T18 from RTL, and its top's final DEF is byte for byte T18's,
+with 91,251 cells of its own.
 
 Cells by class at global route
 ------------------------------
@@ -278,10 +279,14 @@ Notes
   hold on T12's placement, and T13's cap with a diameter did.
 * T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
   into the tiles, 991 more on the tiles' outputs to ports and registers.
-* The power column is vectorless and relative. No trial has sign-off's
-  workload power yet.
-* Trials stopped early are marked. Only T12 was judged by sign-off, in its
-  whole run, which had not ended when this record was written. Its timing
-  reports read setup +17.4 ps at SS and hold +23.2 ps at SS and +4.0 ps at
-  FF, where the flow's own extraction read +8.1 ps at FF (the port paths
-  into ``u_tile_0``).
+* The power column is vectorless and relative. Sign-off's workload power
+  of T18's layout, in a power and IR run on the release run's build of
+  1.1, is 227.81 mW, of which the top's own 41.28 mW, against release
+  1.0's 230.39 and 43.86 mW (``runs/release_1.1.rst``).
+* Trials stopped early are marked. T12 was judged by sign-off in its whole
+  run, which was stopped before its end: its timing reports read setup
+  +17.4 ps at SS and hold +23.2 ps at SS and +4.0 ps at FF, where the
+  flow's own extraction read +8.1 ps at FF (the port paths into
+  ``u_tile_0``). T18's layout was judged in the release run of 1.1: its
+  timing reports read setup +17.2 ps at SS and hold +30.6 ps at SS and
+  +11.3 ps at FF, and its slack check passed.
