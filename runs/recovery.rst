@@ -185,8 +185,10 @@ via resistances (``scripts/rcx_crosscheck.tcl``) and timed with
 ``scripts/stage_metrics.tcl`` and ``METRICS_SPEF``: T13 read setup +8.2 ps
 at SS and hold +22.0 ps at SS and +8.0 ps at FF, and T18 +16.6, +31.1 and
 +11.3 ps. These cross-check figures were made by a script of the same
-commands before it was committed; the committed script was checked only
-on inputs that make it fail (no DEF named, a DEF that does not exist).
+commands before it was committed. The committed script, run again on
+T18's DEF, wrote the same SPEF but for its header's date; it was not run
+again on T13's. It fails on a missing input (no DEF named, a DEF that does
+not exist), as seen once each.
 
 A clock slew aim of 70 ps in place of 60 ps, on T12's placement, gave the
 deep tree again (1,036 buffers). T13 built the same tree at 2 and at 8

@@ -3,8 +3,8 @@ Release 1.1
 
 Release 1.1 is to be commit ``a35c2c3``, the flow of trial T18 of
 ``runs/recovery.rst``. It is **not yet released**: its release run, below,
-had not ended when this record was written, and the release runs of both
-levels (``--release``) and ``make handoff`` are still to come. Later
+was stopped before its end, and the release runs of both levels
+(``--release``) and ``make handoff`` are still to come. Later
 commits change only run records, documentation, the cell count's classes
 and scripts that make no layout and that sign-off does not read.
 
@@ -36,13 +36,19 @@ Its log is kept outside the repository with the build.
        the routed ECO buffered 40 ends under the hold floor at SS and left
        none under it. Final DEF byte for byte that of trial T18.
    * - Top sign-off (``signoff-top``), from 16:50
-     - still running at the time of writing
+     - stopped at 20:36
      - 20 checks passed, none failed, 2 not applicable, by 18:10 (4,737 s):
        lock, rebuilt, size, design, structure, equiv, bench, coverage, rtl,
        mutants, gatesim, placement, drc, crossings, lvs, grid, electrical,
        parasitics, corners and slack. The timing audit of shift mode at SS
        ran alone on one thread from 18:12 and that of functional mode at
-       SS waited for it; in release 1.0's run the two ran side by side.
+       SS waited for it, from 18:12 to 19:52; in release 1.0's run the
+       two ran side by side. The audit of functional mode ran from 19:52.
+       The run was stopped by hand at 20:36 with that audit still in its
+       first phase, since its end, with power, IR, routing, the
+       constraint checks and then the project's checks still to come,
+       lay past the session's landing time. The stop ended ``make
+       signoff`` with its top step (``signoff-top``) failed on the signal.
 
 .. image:: warbler_rqn_1.1_routed.png
    :width: 240
@@ -106,6 +112,17 @@ The maps of that check are ``warbler_rqn_1.1_ir125_VDD.png`` and
 
 Still to come
 -------------
+
+So the release run of 1.1 is to be run again, whole. At the pace of this
+run it would take about 6.5 hours: 36 minutes for the tile, 10 for the
+top's layout, and for the top's sign-off 80 minutes to the slack check,
+two audits of about 100 minutes one after the other, and the rest. That is
+more than a session's six hours of landing time, so the next run needs
+either the two audits side by side again or a shorter sign-off, with no
+check left out. The fill count, twice release 1.0's, is the change of
+size between the two runs' layouts; whether it is what keeps the audits
+apart has not been tried.
+
 
 * The rest of the top's sign-off (power, IR, routing, macros, clocks, the
   constraint checks, levels, goals, faults and record) and the project's
