@@ -110,6 +110,14 @@ tile's drop added, against 3%; release 1.0 read 1.06% and 1.07%.
 The maps of that check are ``warbler_rqn_1.1_ir125_VDD.png`` and
 ``warbler_rqn_1.1_ir125_VSS.png``.
 
+CI
+--
+
+``.ci/run`` from a fresh clone of ``b8086ed`` with an empty build folder and
+an empty ``HOME``, from 20:36 to 20:54 (after the release run was stopped):
+15 steps passed, 0 failed. The later commit ``c733961`` changes only run
+records and the README.
+
 Still to come
 -------------
 
