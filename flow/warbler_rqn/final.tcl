@@ -8,8 +8,17 @@ hook final
 
 # Fill every gap in the rows, then tie the new cells to the supplies. The
 # spine's rows are four fifths empty, and the narrow fillers alone took
-# 2.2 million instances, so the wide decaps go first.
-set fill_cells [concat [lmap width {10 6 4 2 1} { string cat DECAPx $width _ASAP7_75t_ [cell_suffix] }] $fill_cells]
+# 2.2 million instances, so the wide decaps go first. A gap takes the
+# flavour of the cells beside it, so each flavour in use gets its decaps:
+# with RVT decaps alone, the gaps beside the LVT link repeaters took
+# 902,974 one-site LVT fillers (release 1.1 candidate a35c2c3).
+set decaps {}
+foreach width {10 6 4 2 1} {
+  foreach flavour $threshold_flavours {
+    lappend decaps DECAPx${width}_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} $flavour]
+  }
+}
+set fill_cells [concat $decaps $fill_cells]
 filler_placement $fill_cells
 global_connect
 check_placement
