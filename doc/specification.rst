@@ -1751,7 +1751,7 @@ Cells by class
 ==============
 
 The table counts every instance of each level's final DEF by the flow step
-that made it: the tile from the release run of 1.1 (commit ``a35c2c3``),
+that made it: the tile from the release run of 1.1 (commit ``274e4f2``),
 whose tile layout is the same as release 1.0's (commit ``ac4a338``), and
 the top from the release runs of 1.0 and 1.1. You get it with ``make
 cell-classes`` (``scripts/cell_classes.py``), which reads the final DEF and
@@ -1900,12 +1900,14 @@ no class.
    * - Fill and decaps
      - 93,647
      - 469,960
-     - 1,091,493
+     - 287,897
      - Every gap in the rows. The spine's rows are four fifths empty, so the
-       widest decaps are placed first. Release 1.1's top holds 138,578
-       decaps and 952,915 fillers against release 1.0's 203,096 and
-       266,864; why its placement leaves so many more narrow gaps has not
-       been read.
+       widest decaps are placed first. A gap takes the threshold flavour
+       of the cells beside it, so each flavour in use has its decaps in the
+       list. Release 1.1's top holds 230,572 decaps and 57,325 fillers,
+       against release 1.0's 203,096 and 266,864; with RVT decaps alone,
+       its layout took 1,091,493 fill cells, 902,974 of them one-site LVT
+       fillers beside the LVT link repeaters (``runs/recovery.rst``, T19).
    * - Hard macros
      - 0
      - 24

@@ -18,7 +18,7 @@ SRAMs) at TT with the timer's default activity, so it compares trials with
 each other and is not sign-off's workload figure. Overflow is the count of
 gcell edges short of free tracks after the repair at global route, with
 the tracks over 115% of what detailed routing can fill. A row marked "kept"
-is in the flow of the commit it names, T1 to T13 in ``18c95a9``. The tool messages that the rows
+is in the flow of the commit it names, T1 to T13 in ``18c95a9``, T15 to T18 in ``a35c2c3`` and T19 in ``274e4f2``. The tool messages that the rows
 quote are in ``tools/logs/warbler_rqn_recovery.txt``.
 
 Trials
@@ -177,6 +177,13 @@ Trials
      - +12.4 / 0, +31.1 / +12.1 (final)
      - 57.8 (final)
      - 0, 0; the repair only resized cells
+   * - T19
+     - Decaps of each threshold flavour in the top's fill (kept, commit ``274e4f2``)
+     - The release run of ``a35c2c3`` placed 1,091,493 fill cells at the top, 902,974 of them one-site ``FILLER_ASAP7_75t_L`` in the gaps beside the LVT link repeaters, since the fill list held RVT decaps alone; its top sign-off took 4,737 s to its slack check and ran its two timing audits one after the other, about 100 minutes each, with every other check waiting
+     - 91,251 (final), the netlist of T18; fill 287,897 cells
+     - +17.2 / 0, +30.6 / +11.3 (sign-off, release run of ``274e4f2``)
+     - not run; sign-off's workload figure 41.28, as T18's
+     - 0, 0; the final stage alone changed
 
 T15 to T18 ran the stages from detailed routing on, on T13's global route,
 at 4 threads. As a cross-check of the flow's extraction, the final DEF of
@@ -190,12 +197,22 @@ T18's DEF, wrote the same SPEF but for its header's date; it was not run
 again on T13's. It fails on a missing input (no DEF named, a DEF that does
 not exist), as seen once each.
 
+T19 ran the final stage alone, at 8 threads, on the routed ECO database of
+the release run of ``a35c2c3``. The fill fell from 1,091,493 cells to
+287,897 (902,974 one-site LVT fillers to 7,384), the netlist was unchanged,
+and the final stage's worst slacks moved by 0.1 ps at most, since the
+extraction sees the decaps' shapes. The release run of ``274e4f2`` built
+the flow from RTL, and its top's final DEF is byte for byte T19's. In it
+the top's sign-off reached its slack check in 1,275 s in place of 4,737 s
+and ran its two timing audits side by side; the whole ``make signoff`` took
+2 h 35 min (``runs/release_1.1.rst``).
+
 A clock slew aim of 70 ps in place of 60 ps, on T12's placement, gave the
 deep tree again (1,036 buffers). T13 built the same tree at 2 and at 8
 threads. T10, T13 and T18 are the trials routed to the end with the kept
-changes of their time. The release run of 1.1 (commit ``a35c2c3``) built
-the flow of T18 from RTL, and its top's final DEF is byte for byte T18's,
-with 91,251 cells of its own.
+changes of their time. The stopped release run of ``a35c2c3`` built the
+flow of T18 from RTL, and its top's final DEF is byte for byte T18's, with
+91,251 cells of its own.
 
 Cells by class at global route
 ------------------------------
@@ -282,13 +299,16 @@ Notes
 * T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
   into the tiles, 991 more on the tiles' outputs to ports and registers.
 * The power column is vectorless and relative. Sign-off's workload power
-  of T18's layout, in a power and IR run on the release run's build of
-  1.1, is 227.81 mW, of which the top's own 41.28 mW, against release
-  1.0's 230.39 and 43.86 mW (``runs/release_1.1.rst``).
+  of T18's layout, in a power and IR run on the build of the stopped run
+  of ``a35c2c3``, and of T19's, in the release run of ``274e4f2``, is
+  227.81 mW, of which the top's own 41.28 mW, against release 1.0's
+  230.39 and 43.86 mW (``runs/release_1.1.rst``).
 * Trials stopped early are marked. T12 was judged by sign-off in its whole
   run, which was stopped before its end: its timing reports read setup
   +17.4 ps at SS and hold +23.2 ps at SS and +4.0 ps at FF, where the
   flow's own extraction read +8.1 ps at FF (the port paths into
-  ``u_tile_0``). T18's layout was judged in the release run of 1.1: its
-  timing reports read setup +17.2 ps at SS and hold +30.6 ps at SS and
-  +11.3 ps at FF, and its slack check passed.
+  ``u_tile_0``). T18's layout was judged in the stopped run of
+  ``a35c2c3``: its timing reports read setup +17.2 ps at SS and hold
+  +30.6 ps at SS and +11.3 ps at FF, and its slack check passed. T19's
+  layout, the release run's of 1.1, read the same to 0.1 ps, and its
+  sign-off passed.
