@@ -15,16 +15,16 @@ rqn_tile,timed_endpoints,37765
 rqn_tile,wire_length_um,277314
 warbler_rqn,bench_throughput_rpc,7.422
 warbler_rqn,bench_zero_load_latency_cycles,7
-warbler_rqn,cell_area_um2,19585.1
+warbler_rqn,cell_area_um2,15858.7
 warbler_rqn,core_area_um2,153900
 warbler_rqn,die_area_um2,162847
 warbler_rqn,excepted_endpoints,690
 warbler_rqn,exceptions,40
-warbler_rqn,hold_slack_ns,0.007637
+warbler_rqn,hold_slack_ns,0.011296
 warbler_rqn,max_delays_ns,0.943
 warbler_rqn,period_ns,0.943
-warbler_rqn,power_mw,230.388
-warbler_rqn,setup_slack_ns,0.011478
+warbler_rqn,power_mw,227.809
+warbler_rqn,setup_slack_ns,0.017162
 warbler_rqn,synth_cells,42862
-warbler_rqn,timed_endpoints,110653
-warbler_rqn,wire_length_um,3.85954e+06
+warbler_rqn,timed_endpoints,109915
+warbler_rqn,wire_length_um,3.87144e+06
