@@ -48,3 +48,5 @@ recovery_T15_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,8.4,0,not run,not read,91
 recovery_T16_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,12.1,0,not run,not read,91211
 recovery_T17_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,12.1,0,not run,not read,91251
 recovery_T18_warbler_rqn,warbler_rqn,6_1_final,12.4,0.0,12.1,0,not run,not read,91251
+release_274e4f2_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
+release_274e4f2_warbler_rqn,warbler_rqn,6_1_final,17.2,0.0,11.3,0,0,15859,91251
