@@ -8,18 +8,18 @@ between them. You integrate the top as a macro of the base die. The tile's
 own views are delivered too, because the top's GDS and timing are built on
 them and because flat timing across the hierarchy needs them.
 
-This is release 1.0, commit ``ac4a338``. The figures in these notes come
-from its release run, ``make signoff SIGNOFF_FLAGS=--record`` from a fresh
-clone with an empty build folder (records ``runs/rqn_tile_full.rst`` and
-``runs/warbler_rqn_full.rst``), unless a figure names another run. In that
-run the tile ended its sign-off in SIGNOFF PASS. The top's whole sign-off
-was ended by the kernel 2 h 47 min in, for want of memory, with 27 checks
-passed and none failed. The same step then ran again on the same build and
-ended in SIGNOFF PASS with 30 checks passed, and the top's figures here are
-that run's. Both levels are signed off, the release runs of both levels
-(``signoff run ... --release``) passed on this build, and ``make handoff``
-gathered the hand-off from it (``runs/release_1.0.rst``). Open items are
-listed at the end.
+This is release 1.1, commit ``274e4f2``. The figures in these notes come
+from its release run, one unbroken ``make signoff SIGNOFF_FLAGS=--record``
+from a fresh clone with an empty build folder, alone on the machine, in
+which both levels ended in SIGNOFF PASS and every project check passed,
+unless a figure names another run. The tile's release run (``signoff
+run ... --release``) passed on this build, and ``make handoff`` gathered
+the hand-off from it. The top's release run was stopped before its end
+with no check failed, so release 1.1 is not yet released
+(``runs/release_1.1.rst``). Release 1.1
+differs from release 1.0 (commit ``ac4a338``, ``runs/release_1.0.rst``)
+in the top's layout alone; the RTL, constraints, testbench and tile are
+1.0's. Open items are listed at the end.
 
 Hand-off folder
 ===============
@@ -33,7 +33,7 @@ checkout's RTL, testbench, constraints, design description or SRAM model
 differ from the ones that sign-off judged. ``HANDOFF_DIR``, ``HANDOFF_RUN``
 and ``BUILD`` select the folder, the name of the run and the build to read.
 The committed manifest was written by ``make handoff`` from the build of
-release 1.0, with the two signed-off runs ``rqn_tile_full`` and
+release 1.1, with the two signed-off runs ``rqn_tile_full`` and
 ``warbler_rqn_full``.
 
 .. list-table::
@@ -67,7 +67,7 @@ run record of the IR fixes, ``runs/ir_fixes.rst``.
 The tile's LEF and Liberty are also committed in ``views/rqn_tile``. The
 committed copies were renewed in commit ``906daa3`` with ``make
 renew-views``. The tile's layout has not changed since: the release run of
-``ac4a338`` built views equal to them, and its ``rebuilt`` check passed 4
+``274e4f2`` built views equal to them, and its ``rebuilt`` check passed 4
 of 4. The top's sign-off compares them with the views
 just built (``[[rebuilt]]`` in ``signoff/warbler_rqn.toml``), and a copy that
 is out of date fails that check. The top itself is timed with the built
@@ -128,11 +128,11 @@ FF      102.2 ps            84.8 to 124.0 ps
 
 In the top's sign-off sessions, the register nearest the mean clock
 arrival, which is the reference of the port budgets, is clocked at
-481.2 ps at SS, 368.4 ps at TT and 304.5 ps at FF. Flat timing across the hierarchy (``make targets``,
-check-skew) reads a core clock spread of 64.9 ps at SS and 48.8 ps at FF
+454.2 ps at SS, 347.9 ps at TT and 288.3 ps at FF. Flat timing across the hierarchy (``make targets``,
+check-skew) reads a core clock spread of 81.9 ps at SS and 63.4 ps at FF
 over 68,818 register and SRAM clock pins, against the 100 ps limit. The
-earliest registers of the eight tiles lie within 10.1 ps of one another at
-SS and 18.4 ps at FF.
+earliest registers of the eight tiles lie within 27.2 ps of one another at
+SS and 32.9 ps at FF, against the plan's 20 ps (an open item below).
 
 Port budgets
 ============
@@ -301,9 +301,9 @@ the kit's view, so their power is an estimate everywhere it appears.
      - mW
    * - Specification's estimate
      - 4
-   * - View's power at the workload, release run's power check (TT)
-     - 5.84 to 5.87
-   * - Charged by the release run's ir check, the view's power and 4 mW that the limits then added
+   * - View's power at the workload, release 1.1's release run (TT), as ``make check-ir`` reads it
+     - 5.84 to 5.86
+   * - Charged by the ir check before the locked limits of commit ``d11f2aa``, the view's power and 4 mW that the limits then added
      - 9.85
    * - Charged from the locked limits of commit ``d11f2aa`` on, the view's power alone
      - about 5.85
@@ -314,11 +314,11 @@ opening lines, and sign-off's own output in the ``ir/sram_power.txt`` beside
 it. The SRAM's timing rests on the kit's typical-only view with a 10% derate.
 
 ================================  =================  =================  =========
-Static IR drop, release 1.0       VDD                VSS                Limit
+Static IR drop, release 1.1       VDD                VSS                Limit
 ================================  =================  =================  =========
 Tile, workload power              0.27%              0.28%              0.48%
-Top, workload power               0.85%              0.86%              1.92%
-Die, 1.25 times, tile included    1.06%              1.07%              3%
+Top, workload power               0.93%              0.86%              1.92%
+Die, 1.25 times, tile included    1.16%              1.07%              3%
 ================================  =================  =================  =========
 
 The fixes of the IR drop, each with its timing before and after, are recorded
@@ -334,17 +334,17 @@ the specification's Cells by class section gives the reason for each class.
 ====================================  ==============  ==============
 Class                                 ``rqn_tile``    ``warbler_rqn``
 ====================================  ==============  ==============
-Synthesized logic (flops)             17,773 (6,560)  41,818 (16,457)
-Logic rebuilt for setup               92              1,876
-Link and slew repeaters               0               36,665
-Buffers on routed wires               0               17,194
-Hold buffers                          1,393           8,505
-Clock tree, gate copies, skew         662             2,054
-Port, slew, load and setup buffers    4,456           10,071
-Tie cells                             10              1,058
-Own cells                             24,386          119,241
+Synthesized logic (flops)             17,773 (6,560)  41,839 (16,457)
+Logic rebuilt for setup               92              1,366
+Link and slew repeaters               0               30,472
+Buffers on routed wires               0               0
+Hold buffers                          1,393           6,819
+Clock tree, gate copies, skew         662             1,706
+Port, slew, load and setup buffers    4,456           7,989
+Tie cells                             10              1,060
+Own cells                             24,386          91,251
 Taps and end caps                     1,322           20,512
-Fill and decaps                       93,647          469,960
+Fill and decaps                       93,647          287,897
 Hard macros (tiles, SRAMs)            0               24
 ====================================  ==============  ==============
 
@@ -354,26 +354,33 @@ Open items
 ``signoff/pending`` holds no row. These items stay open; the README lists
 them with the same figures.
 
-* No single ``make signoff`` has yet passed from start to end: the top's
-  sign-off passed in a second whole run on the same build (see above).
+* The top's release run of 1.1 has no verdict yet (see above).
+
+* The eight tile clock pins lie 27.2 ps apart at SS and 32.9 ps at FF,
+  against the plan's 20 ps (10.1 and 18.4 ps in release 1.0). The clock
+  tree stage hangs each tile's clock buffer on the tree's net nearest its
+  target and missed targets by up to 12.2 ps; flat timing between tiles
+  and the 100 ps skew limit pass.
 * The tile's clock tree is built at the plan's 30 ps bound, and the routed
   ECO's useful skew takes it to 54.8 ps (tile sign-off). The 100 ps limit
   across the hierarchy holds.
 * Links within a column run in the spine with repeaters, not over the tiles
   on M7 as the plan intended, because a wire over a tile can only be reached
   through the channels (specification, Links).
-* Release 1.0's top places 119,241 cells of its own against a plan of about
-  40,000, most of them link repeaters and buffers on routed wires. The flow
-  of release 1.1, not yet released, reached 91,190 in a trial
-  (``runs/recovery.rst``).
+* Release 1.1's top places 91,251 cells of its own (release 1.0:
+  119,241) against a plan of about 40,000, most of them link repeaters
+  and hold buffers (``runs/recovery.rst``).
 * The SE pins of the ``hclk`` chain are held in shift mode, and no capture
   mode is constrained.
 * Flat timing (``make targets``) judges the paths from and to the top's
   ports and counts their budgets from the top's own registers, as the top's
   sign-off does (``runs/flat_port_budgets.rst``). On the release run of
-  ``ac4a338`` its worst port hold at FF is +8.2 ps, from
-  ``ahb_hwdata[29]``, where the sign-off timer reads +15.4 ps on the same
+  ``ac4a338`` its worst port hold at FF was +8.2 ps, from
+  ``ahb_hwdata[29]``, where the sign-off timer read +15.4 ps on the same
   path. The two timers differ in one AO32x1 cell on it, not yet explained.
+  On the release run of ``274e4f2`` its worst port hold at FF is +11.3 ps,
+  from ``scan_in[42]``; that path was not compared with the sign-off
+  timer.
 * One tile mutant and two top mutants survive the testbench (the tile's
   clamp of a zero reorder limit, bit 24 of the VG_COUNT read data, and one
   stored arrival-stamp bit that no port shows).
