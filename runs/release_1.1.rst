@@ -41,8 +41,8 @@ build.
    * - ``signoff run signoff/warbler_rqn.toml --release``
      - 2026-12-26 00:10:18, stopped at 02:42:07
      - No verdict: 24 checks passed and none failed, and its timing audit
-       of functional mode at SS had ended, when it was stopped by hand with
-       the session, its audit of shift mode at SS (from 00:47) having
+       of functional mode at SS had ended, when it was stopped before the landing
+       time, its audit of shift mode at SS (from 00:47) having
        written 71,528 lines of its facts file, of the 159,330 that the same
        audit wrote in the ``make signoff`` run. The constraint checks, levels,
        goals, faults and record had not reported.
@@ -92,7 +92,7 @@ Steps of the ``make signoff`` run:
 
 The picture is the top's final DEF of this run, drawn by
 ``flow/lib/picture.tcl`` as ``make routed-picture-top`` draws it (M1 to
-M4, M8, M9 and the fill hidden), run by hand on the build after the run,
+M4, M8, M9 and the fill hidden), run on the build after the make signoff run,
 and reduced to 16 colours. It is the same picture as that of the stopped
 run of ``a35c2c3`` below, whose routing is the same.
 
@@ -417,7 +417,7 @@ the release run, and is kept here for what it showed:
   sign-off passed 20 checks and failed none by 18:10 (the slack check at
   4,737 s), and from 18:12 ran one job at a time: the timing audit of shift
   mode at SS from 18:12 to 19:52, then that of functional mode, with the
-  routing and macro checks waiting. The run was stopped by hand at 20:36,
+  routing and macro checks waiting. The run was stopped at 20:36,
   since its end lay past the session's landing time, and ``make signoff``
   failed on the signal. Its timing reports read the same as the release
   run's.
