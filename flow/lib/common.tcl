@@ -94,6 +94,22 @@ proc hook {name} {
   }
 }
 
+# Stop where an option list gives one command the same key twice. A tool
+# may take the first value or the last, so a repeated key leaves the script
+# unclear about what the build uses. Only for commands whose keys each take
+# one value.
+proc single_keys {command options} {
+  set seen {}
+  foreach word $options {
+    if {[regexp {^-[A-Za-z_]+$} $word]} {
+      if {$word in $seen} {
+        error "flow: $command is given $word twice"
+      }
+      lappend seen $word
+    }
+  }
+}
+
 # Libraries of one corner, or of several corners timed together
 proc read_design_libraries {corners} {
   global layout_dont_use_cells

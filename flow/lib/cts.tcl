@@ -11,6 +11,7 @@ set cts_options {}
 set cts_tool_options {}
 source $flow_root/flow/$block/clock.tcl
 hook cts_options
+single_keys clock_tree_synthesis [concat $cts_options $cts_tool_options]
 clock_tree_synthesis {*}$cts_options {*}$cts_tool_options
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1 > $report_dir/4_cts_tree.rpt

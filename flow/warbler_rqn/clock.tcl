@@ -14,7 +14,13 @@ if {[$clock_box yMin] != [[$design_block getDieArea] yMin]} {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 lappend cts_options -buf_list $clock_buffers
 lappend cts_options -root_buf BUFx16f_ASAP7_75t_L
-lappend cts_options -sink_clustering_size 24 -sink_clustering_max_diameter 20
+
+# Leaf clusters of up to 40 registers within 60 um. Left free, the tree
+# builder sometimes made the deep kind of tree, with about 920 leaves where
+# the shallow kind has about 420, and on the same placement that took 667
+# more clock buffers and 3,729 more hold buffers. A size alone did not stop
+# it.
+lappend cts_options -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 # Each merge entry and output register bank has its own clock gate, and
 # without copies of the gates near their registers the gated branches
@@ -52,10 +58,3 @@ set clock_slew_target 60
 # the top's at SS. The top keeps 40 ps of skew, which with the tile's 30 ps
 # stays inside the 100 ps of the hierarchy.
 set clock_skew_target 40
-
-# Leaf clusters of up to 40 registers within 60 um. Left free, the tree
-# builder sometimes made the deep kind of tree, with about 920 leaves where
-# the shallow kind has about 420, and on the same placement that took 667
-# more clock buffers and 3,729 more hold buffers. A size alone did not stop
-# it.
-lappend cts_options -sink_clustering_size 40 -sink_clustering_max_diameter 60

@@ -29,6 +29,7 @@ set cts_options {}
 set cts_tool_options {}
 source $flow_root/flow/$block/clock.tcl
 hook cts_options
+single_keys clock_tree_synthesis [concat $cts_options $cts_tool_options]
 clock_tree_synthesis {*}$cts_options {*}$cts_tool_options
 
 set_propagated_clock [all_clocks]
