@@ -199,9 +199,17 @@ Every input                            ``shift``  5,000      30
 Every output                           ``shift``  5,000      0
 =====================================  =========  =========  ==================
 
-The 30 ps minimum at every tile input holds only where the driver is a
-register outside the tile, as in the top, whose fastest clock-to-output is
-28.8 ps at FF. Flat timing checks it at every tile input.
+The 30 ps minimum at a tile input holds only where the driver is a register
+outside the tile, whose fastest clock-to-output in the top is 28.8 ps at FF.
+In the top, these tile inputs are driven from die ports, with no
+register ahead of them: ``lnk_<p>_valid`` and ``lnk_<p>_flit`` of every tile
+(16 x 97 bits), ``pt_in_valid`` and ``pt_in_data`` of tiles 0 and 4 (2 x 257
+bits, from ``pt_<c>_in``), and ``scan_in``, ``test_mode`` and ``scan_en``.
+Their hold is met by the top's own delay against the hold arcs of the tile
+view, as timed by the top's sign-off and by flat timing, and these are the
+die's tightest port hold paths, so the top's hold delay on them must stay.
+Flat timing times hold at every tile input, from die ports and from
+registers.
 
 Reset sequence
 ==============
@@ -217,7 +225,7 @@ other, in any order.
 Every link sender must share ``rst_n`` with the core, hold no credits while
 it is in reset, and count credit pulses on ``lnk_<i>_credit`` from no later
 than the 32nd rising ``clk`` edge after ``rst_n`` rises (core cycle 32).
-Each ingress then returns six credits, one a cycle. The first pulse can be sampled at the 38th rising
+Each ingress then returns six credits in six consecutive cycles. The first pulse can be sampled at the 38th rising
 ``clk`` edge after ``rst_n`` rises at the earliest, and only after the
 configuration has reached the core, so it waits for the end of an AHB reset.
 The pass-through bus is not reset and keeps running through a core reset.

@@ -205,7 +205,7 @@ Credits after a core reset
 --------------------------
 
 While the core is in reset, ``lnk_<i>_credit`` is 0 and ``lnk_<i>_valid`` is
-ignored. After the reset, the ingress returns six credits, one a cycle, once
+ignored. After the reset, the ingress returns six credits in six consecutive cycles, once
 both of these hold: the configuration has reached the core, and 32 cycles
 have passed since the ingress left reset. The first pulse is sampled no
 earlier than the 38th rising edge after ``rst_n`` rises, so a sender that
@@ -412,16 +412,21 @@ Status
 ------
 
 STATUS bit 0 is 1 while the core is in reset (see Resets for when that is),
-as the AHB side sees it through a two-flop synchronizer on ``hclk``, which
-delays each change by two to three ``hclk`` cycles. It is valid from the
-first cycle after an AHB reset.
+as the AHB side sees it through a two-flop synchronizer on ``hclk`` from the
+core's local reset flops. Those flops change at edge 4 (see Resets), one
+``clk`` cycle before the core, so a read whose data phase ends two to three
+``hclk`` cycles after edge 4 shows the change. It is valid from the first
+cycle after an AHB reset.
 
 STATUS bit 1 is 1 while a configuration write has not yet reached the core.
 It is set by any write to HASH_SEED, PATH_MASK or CREDIT_LIMITS, by an AHB
-reset and while the core is in reset. It is cleared only when a mailbox
-transfer whose holding register was loaded after the last of these events
-has been acknowledged by the core out of reset. When it reads 0, the core is
-using the values that the registers hold. It is 1 after an AHB reset.
+reset, and at every ``hclk`` edge at which bit 0 is 1. Bit 1 therefore shows
+a core reset one ``hclk`` cycle after bit 0, so one read can return 0x1 as
+the core enters reset. It is cleared only when a mailbox transfer whose
+holding register was loaded after the last of these events has been
+acknowledged by the core out of reset. While bit 0 reads 0, bit 1 at 0 means
+that every request the core takes uses the values that the registers hold.
+It is 1 after an AHB reset.
 
 Counters
 --------

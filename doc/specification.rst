@@ -573,7 +573,7 @@ Credit return after a core reset
 
 The senders share ``rst_n`` with the core and hold no credits while they are
 in reset. The ingress ignores ``lnk_<i>_valid`` while it is in reset, and then
-gives each sender its six initial credits, one a cycle. If the ingress
+gives each sender its six initial credits in six consecutive cycles. If the ingress
 returned them while a sender was still leaving reset, the sender would never
 see them and its link would stay idle for good. The specification therefore
 fixes both ends.
@@ -825,14 +825,18 @@ behaviour of each transfer are given in the interface document.
      - 0
      - core reset
 
-STATUS bit 0 is the core-reset state as the AHB side sees it through its
-synchronizer. STATUS bit 1, configuration pending, means that a
-configuration write has not yet reached the core. It is set by any write to
-HASH_SEED, PATH_MASK or CREDIT_LIMITS, by an AHB reset, and during every
-cycle in which the core is in reset. It is cleared only when a mailbox
-transfer whose holding register was loaded after the last such event has
-been acknowledged by the core out of reset. When you read 0 in bit 1, the
-core is using the values that you last wrote.
+STATUS bit 0 is the core-reset state as the AHB side sees it through a
+two-flop synchronizer on ``hclk`` from the core's local reset flops, which
+change at edge 4 (see Core reset), so a read whose data phase ends two to
+three ``hclk`` cycles after edge 4 shows the change. STATUS bit 1,
+configuration pending, means that a configuration write has not yet reached
+the core. It is set by any write to HASH_SEED, PATH_MASK or CREDIT_LIMITS, by
+an AHB reset, and at every ``hclk`` edge at which bit 0 is 1. Bit 1 therefore
+shows a core reset one ``hclk`` cycle after bit 0, so one read can return 0x1
+as the core enters reset. It is cleared only when a mailbox transfer whose
+holding register was loaded after the last such event has been acknowledged
+by the core out of reset. While bit 0 reads 0, bit 1 at 0 means that every
+request the core takes uses the values that the registers hold.
 
 Configuration mailbox
 ---------------------
@@ -1280,8 +1284,18 @@ with 17.8 ps to spare, and the worst one, tile 3 ``xo_5`` to tile 0
 Hold at tile inputs
 -------------------
 
-Every tile input but ``scan_en`` comes from a register outside the tile, in
-another tile or in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
+In the top, these tile inputs have no register ahead of them and are driven
+from die ports: ``lnk_<p>_valid`` and ``lnk_<p>_flit`` of every
+tile (16 x 97 bits, from the die's link ports), ``pt_in_valid`` and
+``pt_in_data`` of tiles 0 and 4 (2 x 257 bits, from ``pt_<c>_in``), and
+``scan_in``, ``test_mode`` and ``scan_en``. The top's functional constraints
+give those die ports a minimum input delay of 0. Their hold is met by the
+top's own delay against the hold arcs of the tile view, as timed by the
+top's sign-off and by flat timing, and the die's tightest port hold paths
+are these, such as ``lnk_12_flit[48]`` into ``u_tile_6``.
+
+In the top, every other tile input comes from a register outside the tile,
+in another tile or in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
 load) takes 28.8 ps from its clock to its output, before its port buffer and
 wire, so the tile's constraints let each input change no sooner than 30 ps
 after the clock. Hold at the tile's FIFO entries is then met by the sender's
@@ -1289,8 +1303,8 @@ own delay and, where the top's wire is short, by hold buffers on the top's
 nets, where the wire has setup time to spare. Held to a minimum input delay
 of 0 ps, the tile needed about 40 ps of delay at FF on every input path,
 about 75 ps at SS, and that left the FIFO entries written from the pins
-missing setup by up to 24 ps. Flat timing across the hierarchy checks the
-30 ps at every tile input.
+missing setup by up to 24 ps. Flat timing across the hierarchy times hold
+at every tile input, from die ports and from registers.
 
 Top boundary
 ------------
