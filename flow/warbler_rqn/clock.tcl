@@ -15,11 +15,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 lappend cts_options -buf_list $clock_buffers
 lappend cts_options -root_buf BUFx16f_ASAP7_75t_L
 
-# Leaf clusters of up to 40 registers within 60 um. Left free, the tree
-# builder sometimes made the deep kind of tree, with about 920 leaves where
-# the shallow kind has about 420, and on the same placement that took 667
-# more clock buffers and 3,729 more hold buffers. A size alone did not stop
-# it.
+# Leaf clusters of up to 40 registers within 60 um. With clusters of up to
+# 24 or 36 registers within 20 um, the tree builder sometimes made the deep
+# kind of tree, with about 920 leaves where the shallow kind has about 420,
+# and on the same placement that took 667 more clock buffers and 3,729 more
+# hold buffers.
 lappend cts_options -sink_clustering_size 40 -sink_clustering_max_diameter 60
 
 # Each merge entry and output register bank has its own clock gate, and
