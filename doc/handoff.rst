@@ -8,16 +8,13 @@ between them. You integrate the top as a macro of the base die. The tile's
 own views are delivered too, because the top's GDS and timing are built on
 them and because flat timing across the hierarchy needs them.
 
-This is release 1.1, commit ``274e4f2``. The figures in these notes come
-from its release run, one unbroken ``make signoff SIGNOFF_FLAGS=--record``
+This is release 1.1, commit ``095ae10``. The figures in these notes come
+from its release run, one unbroken ``make signoff SIGNOFF_FLAGS=--release``
 from a fresh clone with an empty build folder, alone on the machine, in
-which both levels ended in SIGNOFF PASS and every project check passed,
-unless a figure names another run. The tile's release run (``signoff
-run ... --release``) passed on this build, and ``make handoff`` gathered
-the hand-off from it. The top's release run was stopped before its end
-with no check failed, so release 1.1 is not yet released
-(``runs/release_1.1.rst``). Release 1.1
-differs from release 1.0 (commit ``ac4a338``, ``runs/release_1.0.rst``)
+which both levels ended in SIGNOFF PASS under sign-off's release bars and
+every project check passed, unless a figure names another run. ``make
+handoff`` gathered the hand-off from that build (``runs/release_1.1.rst``).
+Release 1.1 differs from release 1.0 (commit ``ac4a338``, ``runs/release_1.0.rst``)
 in the top's layout alone; the RTL, constraints, testbench and tile are
 1.0's. Open items are listed at the end.
 
@@ -67,7 +64,7 @@ run record of the IR fixes, ``runs/ir_fixes.rst``.
 The tile's LEF and Liberty are also committed in ``views/rqn_tile``. The
 committed copies were renewed in commit ``906daa3`` with ``make
 renew-views``. The tile's layout has not changed since: the release run of
-``274e4f2`` built views equal to them, and its ``rebuilt`` check passed 4
+``095ae10`` built views equal to them, and its ``rebuilt`` check passed 4
 of 4. The top's sign-off compares them with the views
 just built (``[[rebuilt]]`` in ``signoff/warbler_rqn.toml``), and a copy that
 is out of date fails that check. The top itself is timed with the built
@@ -206,8 +203,10 @@ register ahead of them: ``lnk_<p>_valid`` and ``lnk_<p>_flit`` of every tile
 (16 x 97 bits), ``pt_in_valid`` and ``pt_in_data`` of tiles 0 and 4 (2 x 257
 bits, from ``pt_<c>_in``), and ``scan_in``, ``test_mode`` and ``scan_en``.
 Their hold is met by the top's own delay against the hold arcs of the tile
-view, as timed by the top's sign-off and by flat timing, and these are the
-die's tightest port hold paths, so the top's hold delay on them must stay.
+view, as timed by the top's sign-off and by flat timing. They carry the
+die's tightest port hold paths into the tiles (in the release run, +30.6 ps
+at SS from ``lnk_13_flit[34]`` and +15.1 ps at FF from ``scan_in[24]``, both
+into ``u_tile_6``), so the top's hold delay on them must stay.
 Flat timing times hold at every tile input, from die ports and from
 registers.
 
@@ -362,8 +361,6 @@ Open items
 ``signoff/pending`` holds no row. These items stay open; the README lists
 them with the same figures.
 
-* The top's release run of 1.1 has no verdict yet (see above).
-
 * The eight tile clock pins lie 27.2 ps apart at SS and 32.9 ps at FF,
   against the plan's 20 ps (10.1 and 18.4 ps in release 1.0). The clock
   tree stage hangs each tile's clock buffer on the tree's net nearest its
@@ -386,9 +383,9 @@ them with the same figures.
   ``ac4a338`` its worst port hold at FF was +8.2 ps, from
   ``ahb_hwdata[29]``, where the sign-off timer read +15.4 ps on the same
   path. The two timers differ in one AO32x1 cell on it, not yet explained.
-  On the release run of ``274e4f2`` its worst port hold at FF is +11.3 ps,
-  from ``scan_in[42]``; that path was not compared with the sign-off
-  timer.
+  On the release run of ``095ae10`` both timers read the worst port hold
+  at FF as +11.3 ps, on the same path from ``scan_in[42]`` to
+  ``u_ahb_regs.hash_seed[15]``.
 * One tile mutant and two top mutants survive the testbench (the tile's
   clamp of a zero reorder limit, bit 24 of the VG_COUNT read data, and one
   stored arrival-stamp bit that no port shows).

@@ -1291,8 +1291,11 @@ tile (16 x 97 bits, from the die's link ports), ``pt_in_valid`` and
 ``scan_in``, ``test_mode`` and ``scan_en``. The top's functional constraints
 give those die ports a minimum input delay of 0. Their hold is met by the
 top's own delay against the hold arcs of the tile view, as timed by the
-top's sign-off and by flat timing, and the die's tightest port hold paths
-are these, such as ``lnk_12_flit[48]`` into ``u_tile_6``.
+top's sign-off and by flat timing, and they carry the die's tightest port
+hold paths into the tiles. In the release run of 1.1 the top's sign-off
+read its worst hold at SS, +30.6 ps, from ``lnk_13_flit[34]`` into
+``u_tile_6``, and flat timing read the worst of them at FF, +15.1 ps, from
+``scan_in[24]`` into ``u_tile_6``.
 
 In the top, every other tile input comes from a register outside the tile,
 in another tile or in the spine. The fastest such register (SDFHx1, LVT, at FF with the least
@@ -1765,7 +1768,7 @@ Cells by class
 ==============
 
 The table counts every instance of each level's final DEF by the flow step
-that made it: the tile from the release run of 1.1 (commit ``274e4f2``),
+that made it: the tile from the release run of 1.1 (commit ``095ae10``),
 whose tile layout is the same as release 1.0's (commit ``ac4a338``), and
 the top from the release runs of 1.0 and 1.1. You get it with ``make
 cell-classes`` (``scripts/cell_classes.py``), which reads the final DEF and
@@ -1849,8 +1852,8 @@ no class.
      - 525
      - 424
      - The tree, and at the top a buffer at each SRAM and each tile clock
-       pin. Release 1.1 bounds the top's leaf clusters to 40 registers within
-       60 um.
+       pin. The top's leaf clusters are bounded to 24 registers within
+       20 um in release 1.0 and to 40 within 60 um in release 1.1.
    * - Clock gate copies
      - 461
      - 1,251
