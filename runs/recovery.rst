@@ -296,6 +296,16 @@ Notes
   that the tree builder makes, and the kind followed from small changes
   of placement (rows T5 to T10). T11's cap on the leaf clusters did not
   hold on T12's placement, and T13's cap with a diameter did.
+* The leaf-cluster settings in force, read again with commit ``3f2027b``:
+  ``flow/warbler_rqn/clock.tcl`` held a bound of 24 registers within
+  20 um from the top's first flow (commit ``da8c9a2``) until ``3f2027b``,
+  and the tree builder takes the last value of a repeated key. Release 1.0
+  and T1 to T10 therefore ran with clusters of up to 24 within 20 um, not
+  with free clusters; T11 and T12 with up to 36 within 20 um, since T11
+  set only the size; and T13 on with up to 40 within 60 um, which
+  overrode both parts. ``3f2027b`` deleted the first bound, and its
+  release run built the same tree and netlist as that of ``274e4f2``
+  (``runs/release_1.1.rst``).
 * T3 moved hold buffers rather than saving them: 1,029 fewer on the inputs
   into the tiles, 991 more on the tiles' outputs to ports and registers.
 * The power column is vectorless and relative. Sign-off's workload power

@@ -1,22 +1,28 @@
 Release 1.1
 ===========
 
-Release 1.1 is to be commit ``274e4f2``, the flow of trial T19 of
-``runs/recovery.rst``. Both levels are signed off by one unbroken ``make
-signoff``, below, and the tile's release run passed. The top's release run
-was stopped before its end, so release 1.1 is **not yet released**. Every later commit changes only run records,
-documentation, pictures and the hand-off manifest: ``make handoff``,
-run from the checkout of the record commits, compared the 60 source files
-that the two signed-off runs name in their reports with that checkout, and
-all were equal.
+Release 1.1 is commit ``095ae10``, and it is released. One unbroken ``make
+signoff SIGNOFF_FLAGS=--release THREADS=8``, from a fresh clone with an
+empty build folder, rebuilt both levels from RTL to GDS and ended in
+SIGNOFF PASS at both levels under sign-off's release bars, with every
+project check passed. Its layout is that of commit ``274e4f2``, the flow of
+trial T19 of ``runs/recovery.rst``. Since then, ``3f2027b`` deleted a
+second leaf-cluster bound from the top's clock tree script, which the tree
+builder had not used, and added a stop on a repeated option, and
+``095ae10`` corrected the comment above the bound that stays. The top's
+signed-off netlist came out byte for byte that of ``274e4f2``'s release run
+(below). Every later commit changes only documents, run records, pictures
+and the hand-off manifest: ``make handoff``, run from the checkout of the
+record commits, compared the 60 source files that the two signed-off runs
+name in their reports with that checkout, and all were equal.
 
 Runs
 ----
 
-All runs below used one fresh clone of ``274e4f2`` with an empty build
-folder (``build`` a link to a new folder), ``THREADS=8``, on this machine
-(15 cores, 47 GB). The logs are kept outside the repository with the
-build.
+Each ``make signoff`` below used a fresh clone of its commit with an empty
+build folder (``build`` a link to a new folder), ``THREADS=8``, on this
+machine (15 cores, 47 GB). The logs are kept outside the repository with
+the builds.
 
 .. list-table::
    :header-rows: 1
@@ -25,37 +31,35 @@ build.
    * - Command
      - When (UTC)
      - Result
-   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, alone on the
-       machine
-     - 2026-12-25 21:23:34 to 23:58:21 (2 h 35 min)
-     - Exit 0, unbroken. ``rqn_tile`` SIGNOFF PASS, 27 checks.
-       ``warbler_rqn`` SIGNOFF PASS, 30 checks. Project checks: floorplan
-       38 of 38, scan shift 52 of 52, four-state reset on the final
-       netlists 40 of 40, gate bench 14 of 14 (7.403 requests a cycle, 7
-       cycles), flat timing 56 of 56, skew 8 of 8, SLVT 3 of 3, IR across
-       the hierarchy 2 of 2. Memory in use, read each minute, at most
-       34.4 GB (22:24, with the two timing audits and the DRC, IR and routing checks running).
-   * - ``signoff run signoff/rqn_tile.toml --release``
-     - 2026-12-26 00:10:18 to 00:53:18
-     - SIGNOFF PASS, 28 checks, record 16 of 16.
-   * - ``signoff run signoff/warbler_rqn.toml --release``
-     - 2026-12-26 00:10:18, stopped at 02:42:07
-     - No verdict: 24 checks passed and none failed, and its timing audit
-       of functional mode at SS had ended, when it was stopped before the landing
-       time, its audit of shift mode at SS (from 00:47) having
-       written 71,528 lines of its facts file, of the 159,330 that the same
-       audit wrote in the ``make signoff`` run. The constraint checks, levels,
-       goals, faults and record had not reported.
+   * - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` of ``095ae10``,
+       the release run, alone on the machine
+     - 2026-12-26 10:01:41 to 11:32:32 (1 h 31 min)
+     - Exit 0, unbroken. ``rqn_tile`` SIGNOFF PASS, 28 checks, record 16
+       of 16. ``warbler_rqn`` SIGNOFF PASS, 31 checks, record 17 of 17.
+       Project checks: floorplan 38 of 38, scan shift 52 of 52, four-state
+       reset on the final netlists 40 of 40, gate bench 14 of 14 (7.403
+       requests a cycle, 7 cycles), flat timing 56 of 56, skew 8 of 8, SLVT
+       3 of 3, IR across the hierarchy 2 of 2. Memory in use, read each
+       minute, at most 34.9 GB (10:42).
    * - ``make handoff``
-     - 2026-12-26 02:30, from the checkout of the record commits with
-       ``BUILD`` set to the release build
-     - 39 of 39 files, 0 problems; both runs PASS; the manifest is
-       ``runs/handoff_manifest.csv``.
+     - 11:39, from the checkout of the record commits with ``BUILD``
+       set to the release build
+     - 39 of 39 files, 0 problems; both runs PASS; 60 source files equal;
+       the manifest is ``runs/handoff_manifest.csv``.
+   * - ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` of ``3f2027b``
+     - 2026-12-26 08:02:19 to 09:32:20 (1 h 30 min)
+     - Exit 0, unbroken, with the same verdicts, check counts and project
+       checks as the release run, and the same figures. Beside it ran only
+       ``make cell-classes`` on its build (08:29, a few seconds) and one
+       drawing of the top's routed picture from its final DEF (09:29, 25 s;
+       ``flow/lib/picture.tcl``, cut to 16 colours as ``make
+       routed-picture-top`` does, into a folder outside the checkout).
+       ``make handoff`` on its build (10:00) gathered 39 of 39 files with
+       no problem. Its final DEFs after the clock tree stage and at the end
+       are byte for byte those of the release run, whose only change is a
+       comment of the clock tree script.
 
-The two release runs ran side by side on the build of the ``make signoff``
-run, after it had ended; ``.ci/run`` (below) ran beside the top's.
-
-Steps of the ``make signoff`` run:
+Steps of the release run:
 
 .. list-table::
    :header-rows: 1
@@ -65,43 +69,83 @@ Steps of the ``make signoff`` run:
      - When (UTC)
      - Result
    * - The tile from RTL to GDS
-     - 21:23 to 21:27
-     - Final DEF byte for byte that of release 1.0.
-   * - Tile sign-off (``signoff-tile``)
-     - 21:27 to 21:52
-     - SIGNOFF PASS, 27 checks: setup +3.3 ps at SS, hold +7.1 ps at SS
-       and +4.4 ps at FF, 11.61 mW, IR drop 0.27% (VDD) and 0.28% (VSS).
+     - 10:01 to 10:04
+     - Its sign-off netlist is byte for byte that of ``274e4f2``'s release
+       run.
+   * - Tile sign-off (``signoff-tile``, ``--release``)
+     - 10:04 to 10:17
+     - SIGNOFF PASS, 28 checks, not applicable: frozen, macros, antenna,
+       rebuilt, levels, faults. Setup +3.3 ps at SS, hold +7.1 ps at SS and
+       +4.4 ps at FF, 11.61 mW, IR drop 0.27% (VDD) and 0.28% (VSS).
    * - The tile's views and the top from RTL to GDS
-     - 21:52 to 22:01
-     - 399,684 instances, 91,251 of them the top's own cells and 287,897
-       fill; global route with no gcell edge short of tracks, detailed
-       route with 0 violations. Final DEF byte for byte that of trial T19.
-   * - Top sign-off (``signoff-top``)
-     - 22:01 to 23:54
-     - SIGNOFF PASS, 30 checks, 4 not applicable (frozen, antenna,
-       faults, record). The slack check passed at 1,275 s, and the two
-       timing audits (functional and shift mode at SS) ran side by side
-       from 22:22 to 23:41 (functional) and to 23:54 (shift).
+     - 10:17 to 10:22
+     - The tile views equal the committed ones. 399,684 instances, 91,251
+       of them the top's own cells and 287,897 fill.
+   * - Top sign-off (``signoff-top``, ``--release``)
+     - 10:22 to 11:30
+     - SIGNOFF PASS, 31 checks, not applicable: frozen, antenna, faults.
+       The slack check passed at 744 s; the two timing audits ran
+       side by side and the last check line came at 4,029 s.
    * - Project checks (``check-floorplan``, ``check-scan``,
        ``check-xprop-netlist``, ``gatebench``, ``targets``)
-     - 23:54 to 23:58
-     - All passed, as in the first row.
+     - 11:30 to 11:32
+     - All passed, as in the first table.
+
+The step times are those of the files that each step wrote.
 
 .. image:: warbler_rqn_1.1_routed.png
    :width: 240
 
-The picture is the top's final DEF of this run, drawn by
-``flow/lib/picture.tcl`` as ``make routed-picture-top`` draws it (M1 to
-M4, M8, M9 and the fill hidden), run on the build after the make signoff run,
-and reduced to 16 colours. It is the same picture as that of the stopped
-run of ``a35c2c3`` below, whose routing is the same.
+The picture is the top's final DEF, drawn by ``flow/lib/picture.tcl`` as
+``make routed-picture-top`` draws it (M1 to M4, M8, M9 and the fill
+hidden) and reduced to 16 colours. It was drawn from the build of
+``274e4f2``'s ``make signoff`` run, and drawn again from the build of
+``3f2027b``'s with the same bytes; the release run's final DEF is that of
+``3f2027b``.
+
+The clock tree of ``3f2027b`` and ``095ae10``
+---------------------------------------------
+
+``flow/warbler_rqn/clock.tcl`` had appended two leaf-cluster bounds to the
+tree builder's options: 24 registers within 20 um, from the top's first
+flow, and 40 within 60 um, from trial T13. The tree builder takes the last
+value of a repeated key, so the builds before ``3f2027b`` had the 40/60
+tree. ``3f2027b`` deleted the first bound, so the options reach the tree
+builder in the same order less the unused pair, and ``single_keys`` in
+``flow/lib/common.tcl`` now stops a clock tree stage whose options give a
+key twice. Run in ``tclsh`` on the options of this build it passed, and on
+the old list it stopped with "clock_tree_synthesis is given
+-sink_clustering_size twice".
+
+``095ae10`` changed only the comment above the bound, which said that
+the deep kind of tree came when the tree builder was left free; it now
+names the bounds that were in force (``runs/recovery.rst``, Notes).
+
+The tree came out the same:
+
+* The top's sign-off netlist (``layout/final.v``) and its netlist with
+  supply pins, in the runs of ``3f2027b`` and ``095ae10``, are byte for
+  byte those of ``274e4f2``'s ``make signoff`` run, by the SHA-256 in the
+  hand-off manifests; so are the tile's, the tile's views and the IR
+  voltage maps of both levels. The GDS files are of the same size and
+  the SPEF files 2 bytes longer; both carry the date on which they were
+  written (the GDS library header, the SPEF's ``*DATE``).
+* ``make cell-classes``, before (``274e4f2``) and after (``3f2027b`` and
+  ``095ae10``, the same counts in both):
+  clock tree buffers and inverters 424 and 424, clock gate copies 1,005
+  and 1,005, their enable buffers 277 and 277; hold buffers 6,779 and
+  6,779, with 40 and 40 for the SS floor; own cells 91,251 and 91,251.
+* The clock tree stage's log reads as before in both runs: tile clock
+  pins from 271.0 to 294.5 ps, 23.5 ps apart, worst miss 12.2 ps.
 
 Main figures
 ------------
 
 From the reports of ``rqn_tile_full`` and ``warbler_rqn_full`` of the
-``make signoff`` run (``runs/signoff.csv``) and from the project's checks
-of the same run. Release 1.0's figures are from ``runs/release_1.0.rst``.
+release run of ``095ae10`` and from the project's checks of the same run.
+Each figure equals that of ``274e4f2``'s ``make signoff`` run, whose
+record is ``runs/signoff.csv``. Release 1.0's figures are from
+``runs/release_1.0.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +155,14 @@ of the same run. Release 1.0's figures are from ``runs/release_1.0.rst``.
      - ``rqn_tile``
      - ``warbler_rqn`` 1.0
      - ``warbler_rqn`` 1.1
-   * - Verdict, ``make signoff``
-     - SIGNOFF PASS (27)
-     - see [1]_
-     - SIGNOFF PASS (30)
    * - Verdict, release run
      - SIGNOFF PASS (28)
      - SIGNOFF PASS (31)
-     - no verdict (stopped)
+     - SIGNOFF PASS (31)
+   * - Verdict, ``make signoff``
+     - SIGNOFF PASS (28), in the release run
+     - see [1]_
+     - SIGNOFF PASS (31), in the release run
    * - Setup slack at SS, func
      - +3.3 ps
      - +11.5 ps
@@ -214,125 +258,94 @@ and 41,839.
 Sign-off output
 ---------------
 
-The top's check lines in the log of the ``make signoff`` run, without
-their notes:
+The check lines of the release run's log, without their notes. The tile:
 
 .. code-block:: text
 
-   signoff run signoff/warbler_rqn.toml --record --out build/signoff/warbler_rqn_full
-   N/A   frozen       the configuration freezes nothing
-   PASS  lock         3 of 3 items passed, 0 s
-   PASS  rebuilt      4 of 4 items passed, 25 s
-   PASS  size         2 of 2 items passed, 68 s
-   N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 83 s
-   PASS  design       14 of 14 items passed, 108 s
-   PASS  placement    4 of 4 items passed, 163 s
-   PASS  bench        16 of 16 items passed, 213 s
-   PASS  equiv        6 of 6 items passed, 273 s
-   PASS  coverage     3 of 3 items passed, 301 s
-   PASS  grid         7 of 7 items passed, 331 s
-   PASS  rtl          6 of 6 items passed, 371 s
-   PASS  crossings    11 of 11 items passed, 392 s
-   PASS  mutants      2 of 2 items passed, 890 s
-   PASS  gatesim      24 of 24 items passed, 892 s
-   PASS  macros       11 of 11 items passed, 1129 s
-   PASS  parasitics   3 of 3 items passed, 1265 s
-   PASS  electrical   13 of 13 items passed, 1266 s
-   PASS  power        4 of 4 items passed, 1275 s
-   PASS  corners      11 of 11 items passed, 1275 s
-   PASS  slack        36 of 36 items passed, 1275 s
-   PASS  lvs          7 of 7 items passed, 1574 s
-   PASS  ir           2 of 2 items passed, 2309 s
-   PASS  drc          3 of 3 items passed, 2738 s
-   PASS  routing      5 of 5 items passed, 3114 s
-   PASS  clocks       16 of 16 items passed, 6757 s
-   PASS  constrained  19 of 19 items passed, 6758 s
-   PASS  exceptions   3 of 3 items passed, 6758 s
-   PASS  sdc          23 of 23 items passed, 6761 s
-   PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        4 of 4 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS warbler_rqn: 30 passed; not applicable: frozen, antenna, faults, record
-
-The tile's release run, its check lines without their notes:
-
-.. code-block:: text
-
+   signoff run signoff/rqn_tile.toml --release --out build/signoff/rqn_tile_full
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
    N/A   macros       the layout holds no macro
-   PASS  placement    4 of 4 items passed, 26 s
-   PASS  size         2 of 2 items passed, 31 s
-   PASS  structure    7 of 7 items passed, 38 s
-   PASS  design       14 of 14 items passed, 42 s
-   PASS  grid         7 of 7 items passed, 86 s
-   PASS  crossings    4 of 4 items passed, 186 s
-   PASS  lvs          7 of 7 items passed, 366 s
-   PASS  equiv        5 of 5 items passed, 408 s
-   PASS  parasitics   3 of 3 items passed, 494 s
-   PASS  rtl          5 of 5 items passed, 494 s
-   PASS  electrical   13 of 13 items passed, 495 s
-   PASS  corners      11 of 11 items passed, 496 s
-   PASS  slack        30 of 30 items passed, 498 s
-   PASS  bench        15 of 15 items passed, 848 s
-   PASS  routing      5 of 5 items passed, 914 s
-   PASS  coverage     3 of 3 items passed, 1362 s
-   PASS  drc          3 of 3 items passed, 1488 s
-   PASS  mutants      2 of 2 items passed, 1640 s
-   PASS  gatesim      24 of 24 items passed, 1691 s
-   PASS  power        3 of 3 items passed, 1707 s
-   PASS  ir           2 of 2 items passed, 1765 s
-   PASS  exceptions   3 of 3 items passed, 2565 s
-   PASS  clocks       10 of 10 items passed, 2566 s
-   PASS  constrained  19 of 19 items passed, 2566 s
-   PASS  sdc          20 of 20 items passed, 2573 s
+   PASS  placement    4 of 4 items passed, 22 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 38 s
+   PASS  design       14 of 14 items passed, 40 s
+   PASS  crossings    4 of 4 items passed, 68 s
+   PASS  equiv        5 of 5 items passed, 107 s
+   PASS  parasitics   3 of 3 items passed, 114 s
+   PASS  electrical   13 of 13 items passed, 117 s
+   PASS  rtl          5 of 5 items passed, 118 s
+   PASS  corners      11 of 11 items passed, 118 s
+   PASS  bench        15 of 15 items passed, 119 s
+   PASS  slack        30 of 30 items passed, 120 s
+   PASS  coverage     3 of 3 items passed, 126 s
+   PASS  lvs          7 of 7 items passed, 138 s
+   PASS  routing      5 of 5 items passed, 225 s
+   PASS  drc          3 of 3 items passed, 327 s
+   PASS  mutants      2 of 2 items passed, 376 s
+   PASS  gatesim      24 of 24 items passed, 506 s
+   PASS  power        3 of 3 items passed, 570 s
+   PASS  ir           2 of 2 items passed, 608 s
+   PASS  exceptions   3 of 3 items passed, 783 s
+   PASS  clocks       10 of 10 items passed, 783 s
+   PASS  constrained  19 of 19 items passed, 784 s
+   PASS  sdc          20 of 20 items passed, 785 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS rqn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's release run, every check line it wrote before it was stopped:
+The top:
 
 .. code-block:: text
 
+   signoff run signoff/warbler_rqn.toml --release --out build/signoff/warbler_rqn_full
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  rebuilt      4 of 4 items passed, 24 s
-   PASS  size         2 of 2 items passed, 78 s
-   PASS  design       14 of 14 items passed, 91 s
+   PASS  rebuilt      4 of 4 items passed, 10 s
+   PASS  size         2 of 2 items passed, 35 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 124 s
-   PASS  placement    4 of 4 items passed, 287 s
-   PASS  bench        16 of 16 items passed, 349 s
-   PASS  equiv        6 of 6 items passed, 466 s
-   PASS  coverage     3 of 3 items passed, 495 s
-   PASS  rtl          6 of 6 items passed, 573 s
-   PASS  crossings    11 of 11 items passed, 608 s
-   PASS  grid         7 of 7 items passed, 666 s
-   PASS  macros       11 of 11 items passed, 1589 s
-   PASS  gatesim      24 of 24 items passed, 1625 s
-   PASS  mutants      2 of 2 items passed, 1703 s
-   PASS  power        4 of 4 items passed, 1957 s
-   PASS  parasitics   3 of 3 items passed, 2170 s
-   PASS  electrical   13 of 13 items passed, 2171 s
-   PASS  corners      11 of 11 items passed, 2180 s
-   PASS  slack        36 of 36 items passed, 2181 s
-   PASS  lvs          7 of 7 items passed, 2400 s
-   PASS  ir           2 of 2 items passed, 3020 s
-   PASS  drc          3 of 3 items passed, 3793 s
-   PASS  routing      5 of 5 items passed, 4741 s
+   PASS  design       14 of 14 items passed, 68 s
+   PASS  placement    4 of 4 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  bench        16 of 16 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  grid         7 of 7 items passed, 198 s
+   PASS  coverage     3 of 3 items passed, 216 s
+   PASS  rtl          6 of 6 items passed, 231 s
+   PASS  crossings    11 of 11 items passed, 240 s
+   PASS  gatesim      24 of 24 items passed, 598 s
+   PASS  macros       11 of 11 items passed, 619 s
+   PASS  electrical   13 of 13 items passed, 726 s
+   PASS  mutants      2 of 2 items passed, 726 s
+   PASS  parasitics   3 of 3 items passed, 729 s
+   PASS  corners      11 of 11 items passed, 739 s
+   PASS  slack        36 of 36 items passed, 744 s
+   PASS  power        4 of 4 items passed, 746 s
+   PASS  lvs          7 of 7 items passed, 829 s
+   PASS  ir           2 of 2 items passed, 1305 s
+   PASS  drc          3 of 3 items passed, 1618 s
+   PASS  routing      5 of 5 items passed, 2102 s
+   PASS  clocks       16 of 16 items passed, 4026 s
+   PASS  exceptions   3 of 3 items passed, 4026 s
+   PASS  constrained  19 of 19 items passed, 4027 s
+   PASS  sdc          23 of 23 items passed, 4029 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS warbler_rqn: 31 passed; not applicable: frozen, antenna, faults
 
 The record against the README
 -----------------------------
 
 Each row of the README's Targets and results table, and each figure of
 its opening section, was read against the report or log named here, of
-the ``make signoff`` run unless another run is named:
+the release run of ``095ae10`` unless another run is named:
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +396,7 @@ the ``make signoff`` run unless another run is named:
      - check-scan in the log (43 chains, 52 of 52)
      - yes
    * - Unknown control outputs
-     - check-xprop-netlist in the log (40 of 40); ``make check-xprop`` on the RTL in CI (40 of 40)
+     - check-xprop-netlist in the log (40 of 40); ``make check-xprop`` on the RTL in CI (40 of 40, CI below)
      - yes
    * - Coverage
      - coverage figures of both reports (tile 96.6% and 95.5%, top 99.2%
@@ -403,6 +416,48 @@ the ``make signoff`` run unless another run is named:
      - ``power_mw`` and ``macro_power_mw`` of the top's report (227.81 and
        186.53 mW)
      - yes
+
+Earlier runs of ``274e4f2``
+---------------------------
+
+Before ``3f2027b``, release 1.1 was to be commit ``274e4f2``. These runs
+used one fresh clone of it with an empty build folder, ``THREADS=8``. Its
+layout is the release's (above).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Command
+     - When (UTC)
+     - Result
+   * - ``make signoff SIGNOFF_FLAGS=--record THREADS=8``, alone on the
+       machine
+     - 2026-12-25 21:23:34 to 23:58:21 (2 h 35 min)
+     - Exit 0, unbroken. ``rqn_tile`` SIGNOFF PASS, 27 checks.
+       ``warbler_rqn`` SIGNOFF PASS, 30 checks (the slack check at 1,275 s,
+       the two timing audits side by side from 22:22 to 23:54). Every
+       project check passed, with the figures above. It wrote the rows of
+       ``runs/signoff.csv`` that the release run's record checks compared.
+       Memory in use at most 34.4 GB.
+   * - ``signoff run signoff/rqn_tile.toml --release``
+     - 2026-12-26 00:10:18 to 00:53:18
+     - SIGNOFF PASS, 28 checks, record 16 of 16.
+   * - ``signoff run signoff/warbler_rqn.toml --release``
+     - 2026-12-26 00:10:18, stopped at 02:42:07
+     - No verdict. 24 checks had passed and none had failed, and its
+       functional-mode audit had ended, when it was stopped before the
+       session's landing time. Beside the tile's release run and CI, its
+       audits ran one after the other.
+   * - ``make handoff``
+     - 2026-12-26 02:30
+     - 39 of 39 files, 0 problems.
+   * - ``.ci/run`` from a fresh clone, empty build folder and empty
+       ``HOME``
+     - 2026-12-26 01:18 to 01:42, beside the top's release run
+     - 15 steps passed, 0 failed. An earlier try from 00:10 was ended at
+       00:17, in its first step, when free memory had fallen to 13 GB; it
+       has no verdict.
 
 The stopped run of ``a35c2c3``
 ------------------------------
@@ -435,20 +490,6 @@ at once was not read.
 CI
 --
 
-``.ci/run`` from a fresh clone of ``274e4f2`` with an empty build folder and
-an empty ``HOME``, from 01:18 to 01:42 on 2026-12-26, beside the top's
-release run: 15 steps passed, 0 failed, the RTL's four-state reset
-simulation 40 of 40 among them. An earlier try from 00:10 was ended by
-hand at 00:17, in its first step, when it and the two release runs had
-brought the free memory down to 13 GB; it has no verdict.
+``.ci/run`` from a fresh clone of CICOMMIT with an empty build folder and
+an empty ``HOME``, CITIME on 2026-12-26, alone on the machine: CIRESULT
 
-Still to come
--------------
-
-* ``signoff run signoff/warbler_rqn.toml --release`` on the build of the
-  ``make signoff`` run, or on a new one from a fresh clone of ``274e4f2``.
-  Its first 24 checks took 3,020 s beside the tile's release run and CI,
-  and its functional audit ran from 00:47 to 02:29, about 100 minutes,
-  where that of the ``make signoff`` run took 78; its shift audit had not
-  ended after 115 minutes. The run needs a session's start to itself.
-* Then the README and ``doc/handoff.rst`` say that release 1.1 is released.

@@ -50,3 +50,7 @@ recovery_T17_warbler_rqn,warbler_rqn,6_1_final,5.5,0.0,12.1,0,not run,not read,9
 recovery_T18_warbler_rqn,warbler_rqn,6_1_final,12.4,0.0,12.1,0,not run,not read,91251
 release_274e4f2_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
 release_274e4f2_warbler_rqn,warbler_rqn,6_1_final,17.2,0.0,11.3,0,0,15859,91251
+release_3f2027b_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
+release_3f2027b_warbler_rqn,warbler_rqn,6_1_final,17.2,0.0,11.3,0,0,15859,91251
+release_095ae10_rqn_tile,rqn_tile,6_final,3.3,0.0,4.4,0,0,4332,24386
+release_095ae10_warbler_rqn,warbler_rqn,6_1_final,17.2,0.0,11.3,0,0,15859,91251
