@@ -490,6 +490,9 @@ at once was not read.
 CI
 --
 
-``.ci/run`` from a fresh clone of CICOMMIT with an empty build folder and
-an empty ``HOME``, CITIME on 2026-12-26, alone on the machine: CIRESULT
+``.ci/run`` from a fresh clone of ``9d8f5f3`` (the record commit, whose
+sources are the release's) with an empty build folder and an empty
+``HOME``, from 11:39:34 to 11:51:59 on 2026-12-26, alone on the machine:
+15 steps passed, 0 failed, the RTL's four-state reset simulation 40 of 40
+among them.
 
